@@ -140,7 +140,8 @@ Every beat passes the node with one ``ring_clk`` cycle of latency. A write
 or read whose node field is 5 is taken by the node. A taken write leaves
 nothing on ``ring_out`` in its cycle. A taken read leaves as a read response
 with type 3, node 5, the same address and the register's value. Every other
-beat (another node, a response or type 0) is forwarded unchanged. Reads of
+beat (another node, a response or type 0) is forwarded unchanged.
+``ring_out_data`` has no meaning while ``ring_out_valid`` is low. Reads of
 an address not listed below return 0, and writes to it are ignored.
 
 Registers
@@ -214,8 +215,9 @@ the acknowledge fall, and the job registers change only between jobs.
 
 A write that reaches the node while copy_pending is set, or while the core
 domain is in reset, is dropped: no register changes and write_dropped is
-set. The ring cannot be stalled, so the writer must poll STATUS. A write of
-STATUS itself (to clear write_dropped) is never dropped.
+set. This holds for every write but one to STATUS (to clear write_dropped),
+which is never dropped, including writes to ID and unlisted addresses. The
+ring cannot be stalled, so the writer must poll STATUS.
 
 A start request that is pending when a job runs is taken when that job
 ends. The job ends when its last result beat has been transferred.
@@ -376,14 +378,19 @@ ordinary paths.
      - ``ring_out_valid`` falls at once, combinationally. The shadow
        registers return to their reset values and a pending copy request is
        withdrawn. A copy that the core domain has already made stands, and a
-       running job goes on. Beats on ``ring_in`` during the reset are
+       running job goes on. The core can still take a request that it saw
+       before the withdrawal crossed its synchronizer. That copy stands too
+       and uses the values written before the reset, because the shadow
+       registers keep their values for one ``ring_clk`` edge after the
+       request is withdrawn. Beats on ``ring_in`` during the reset are
        discarded.
 
 After ``ring_rst_n`` rises the node takes ring beats from the third rising
 edge of ``ring_clk`` on. A beat at the first or second edge is discarded.
 After ``core_rst_n`` rises the core domain accepts a copy request from the
 third rising edge of ``core_clk`` on, and a write to the ring node is taken
-from the third rising edge of ``ring_clk``. ``fill_ready`` stays low until a
+from the third or fourth rising edge of ``ring_clk``, depending on where the
+release falls relative to ``ring_clk``. ``fill_ready`` stays low until a
 job starts.
 
 Ports of lra_tile

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. Each row gives the failing
+case, its severity, the fix that the specification now carries, and the test
+or run that covers it. Rows S1 to S3 come from a second review of the plan,
+held against the specification as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Weight ±6 times activation ±448 is 2,752,512 units of 2^−10, past the
+       22-bit signed range, so a 22-bit product wraps and every block that
+       holds it is wrong.
+     - serious
+     - Products are 23-bit signed. The 28-bit block sum holds 32 of them
+       (88,080,384 < 2^27).
+     - unit run ``extremes`` and tile run ``tile_pairs`` (every FP4 × FP8
+       code pair in every lane, and maximum products of both signs)
+   * - R2
+     - The A·x pass before the first set needs all of A (4,096 words) with
+       no row group running, but adapter banks that swap every four row
+       groups hold the fill off and the job hangs. R below 128 hangs the
+       same way after the last row group.
+     - serious
+     - Adapter words arrive in the lane's order and a bank is released at
+       its last read, whatever the number of row groups.
+     - unit run ``small`` (S = 1 with R = 1, S = 2 with R = 6, R = 64), each
+       with a watchdog
+   * - R3
+     - With the root clock gates closed, no tile flip-flop sees an edge
+       while the synchronous reset is asserted, so a tile keeps stale valid
+       bits into the next job.
+     - serious
+     - The synchronized reset, stretched past its release, is ORed into
+       every clock-gate enable at both levels. The minimum reset length
+       covers the synchronizer, the tile's reset register and the deepest
+       control pipeline.
+     - four-state reset simulation; gate-level bench runs from random
+       starts; unit run ``core_reset``
+   * - R4
+     - Block 0 of a group is read in the last block window of the group
+       before, so a weight bank released only at cycle 256 cannot take its
+       256 writes and every group stalls eight cycles. Slow fill kinds held
+       at the input also cost the weight path about 100 cycles a group.
+     - serious
+     - Weight and weight-scale banks are released at their last read, each
+       slow kind has its own holding register, and the job beat order
+       interleaves the slow kinds with the weight beats.
+     - unit run ``workload`` and the goal products_per_lane_cycle ≥ 8
+   * - R5
+     - fill_valid and fill_ready are high at edge *k* and core_rst_n falls
+       before edge *k* + 1. A registered fill_ready resets only at edge
+       *k* + 1, so the router completes a transfer on the edge that resets
+       the fill logic and the beat is lost. fill_ready is also undefined
+       before the first edge after power-on.
+     - serious
+     - fill_ready, res_valid and ring_out_valid are gated by the reset port.
+     - unit runs ``core_reset``, ``ring_reset``, ``both_reset``; four-state
+       reset simulation
+   * - R6
+     - The result macro (16.72 × 84 um) has no site: with the activation and
+       weight macros centred in the column, only 44.5 um remain above and
+       below them.
+     - serious
+     - The column holds two 84-um bands, activation and weight macros in the
+       north band, the other macros with the fill and drain logic in the
+       south band.
+     - top floorplan script, the floorplan check in CI, global route with no
+       overflow
+   * - R7
+     - At R = 128 the adapter lane has no slack, and each set boundary costs
+       it cycles, so from the third set on throughput drops. A two-set
+       workload cannot show it.
+     - minor
+     - Full throughput needs R of at least 129, block 0 of the next set comes
+       first after each set boundary, and the sustained workload runs three
+       sets.
+     - unit run ``workload`` (S = 3, R = 129)
+   * - R8
+     - In single-token mode u_asc_ram is read on every cycle, leaving no
+       cycle for the next set's scale writes or A·x reads, so a scale beat at
+       the head of the fill stream blocks the weights behind it.
+     - minor
+     - Token 0's 32 scales are held in a register for the set.
+     - unit runs ``single`` and ``gaps``
+   * - R9
+     - With 248 result words unread and res_ready low, a group starts with
+       eight words free while the previous group's eight words are still in
+       the pipeline, so results overwrite unread words or stop a tile in
+       mid-row.
+     - minor
+     - Eight words are reserved when a group starts and freed when the
+       drain sends them.
+     - unit run ``pressure``
+   * - R10
+     - The ring cannot be stalled, so a shadow write while a copy is pending
+       lands in this job or the next, depending on timing.
+     - minor
+     - Such a write is dropped and sets the sticky bit write_dropped.
+     - unit run ``ring``
+   * - R11
+     - In single-token mode only two u accumulators are live, so an FP32
+       adder deeper than two stages cannot take an add every other cycle.
+     - minor
+     - A·x issues to each accumulator at most once per adder latency, in the
+       model's order.
+     - unit run ``single``, tile run ``tile_single``
+   * - R12
+     - The area estimates were low: the ten macros are 12,267 um², the top's
+       named registers alone are about 3,360 scan flip-flops, and the tile is
+       2,750 to 3,000 um².
+     - minor
+     - Outlines are derived from the first synthesis's areas.
+     - first synthesis area report and the floorplan derivation in the
+       physical design document
+   * - S1
+     - core_rst_n falls alone while the router and the L2 side keep running.
+       The gates drop fill_ready and res_valid at any phase of the clock, so
+       the change can reach a neighbour's flip-flops inside their setup and
+       hold window and leave the router's pointers disagreeing. Static timing
+       does not time an asynchronous reset.
+     - serious
+     - Each reset must be asserted and released synchronously to its clock
+       while that clock runs (core_rst_n at most 300 ps after the edge), and
+       the paths from the reset ports through the gates are timed as
+       ordinary paths. Asynchronous assertion remains for power-on.
+     - the constraints give the reset ports input delays, so sign-off times
+       the gate paths; unit run ``core_reset``
+   * - S2
+     - A core reset of 20 ns clears the acknowledge before the ring side can
+       drop its request, so after the reset the core sees the request still
+       high and starts the abandoned job again, which then consumes the next
+       job's fill beats.
+     - serious
+     - The ring node sees the core reset through a synchronizer and
+       withdraws a pending request. The minimum core reset is 80 ns, which
+       covers that and the core's view of the withdrawn request.
+     - unit runs ``core_reset`` and ``both_reset``
+   * - S3
+     - Result outputs must be valid 1,111 − 35 − 555 = 521 ps after the edge
+       at core_clk. With 560 ps of insertion to the tile registers and
+       100 ps of skew, stream registers clocked at 460 ps leave 38 ps for
+       clock-to-output, the reset gate and the output buffer.
+     - serious
+     - The clock plan allows about 200 ps in the tile and 250 ps in the top,
+       with the stream output registers clocked at 350 to 380 ps.
+     - not built yet; the flat clock-insertion check and the top's
+       port timing after the clock tree will cover it
