@@ -132,7 +132,7 @@ as sixteen FP32 accumulators *u*\ [*r*][*t*] (two in single-token mode).
 3. *u*\ [*r*][*t*] starts at +0 and takes *u* = *u* + *p* in IEEE binary32
    with round to nearest even, for *k* = 0 to 1,023 in order. A result below
    2^−126 in magnitude is flushed to a zero of the exact result's sign; an
-   exact zero sum is +0. Infinity minus infinity and any NaN give the
+   exact zero sum is +0, also when both addends are −0. Infinity minus infinity and any NaN give the
    canonical NaN.
 4. At the set boundary *u* is rounded to BF16 with round to nearest even
    (NaN stays the canonical NaN, overflow gives infinity) and returned to
