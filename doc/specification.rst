@@ -354,9 +354,13 @@ of the withdrawn request.
 Clock gates are ASAP7 ICG cells behind the wrapper ``lra_clock_gate``, with
 ``test_mode`` on the test enable. The top gates each tile's clock near the
 root of the core clock (eight gates), open while a job runs, and each tile
-gates its stage groups locally. The synchronized reset, stretched by four
-cycles past its release, is ORed into every clock-gate enable at both
-levels, so a tile whose clock is gated still sees its reset.
+gates its stage groups locally. At the top the synchronized reset, stretched
+by four cycles past its release, is ORed into the enable of every root gate,
+so a tile whose clock is gated still sees its reset and its own reset
+register. In the tile the registered reset is ORed into every local gate's
+enable, with no stretch. A stretch there would hold the gates open in the
+first cycles after the release, when the registers behind them must keep
+their values and already take the first beats.
 
 The modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns,
 ``scan_en`` = 1, ``test_mode`` = 1). Scan is full: every flip-flop but the
