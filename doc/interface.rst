@@ -561,3 +561,7 @@ The tile's result row for row *r* leaves on ``out_*`` once the row's last
 beats have been added and, with the adapter on, once the row's 32 (or 4) U
 words have been executed. The top must not send the beats with
 ``act_last`` of row *r* + 1 until row *r* has left on ``out_*``.
+``out_data`` keeps the row from ``out_valid`` until the tile converts its
+next row, which starts no earlier than 11 cycles after that row's last beat
+reaches the tile, so the top may take the row from ``out_data`` during those
+cycles.

@@ -181,6 +181,14 @@ The program of a job, for S sets of R row groups, with the adapter on:
 3. After row group R − 1 of set *s*, when *s* + 1 < S: steps R to 127 for
    set *s* + 1 if R < 128, then RETURN.
 
+On the bus the words of one row group go in this order: the row's LOAD_B
+words, the step's LOAD_A words, then the row's U words with the step's ACT
+words placed one after each of the last U words (one after each of the last
+eight in batch mode, after the last in single-token mode). The tile runs a
+step's multiplies in the background of the U words, so the lane stays busy
+while its eight-word queue holds U words, and the results do not depend on
+this interleaving. The RETURN of a set boundary follows the last step.
+
 The u store holds the u values of the current set, and each row's U words
 are read from it. A RETURN replaces them with the next set's, so the first
 row of a set is sent after the RETURN that precedes it has written the u
