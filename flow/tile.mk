@@ -1,0 +1,90 @@
+TILE := $(BUILD)/lra_tile
+TILE_RTL_DIR := rtl
+TILE_RTL := $(sort $(wildcard $(TILE_RTL_DIR)/*.v))
+TILE_SDC := sdc/lra_tile.sdc
+TILE_FUNC_SDC := sdc/lra_tile_func.sdc
+TILE_SDC_FILES := $(TILE_SDC) $(TILE_FUNC_SDC) sdc/lra_tile_common.sdc
+TILE_KIT := flow/asap7.tcl flow/tile_settings.tcl $(TILE_SDC_FILES)
+
+# the settings that every layout session of the tile reads
+TILE_ENV := BUILD=$(TILE) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=
+
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile report-tile views-tile \
+  eqcheck-tile check-floorplan-tile early-tile picture-tile
+
+synth-tile: $(TILE)/synth.v
+floorplan-tile: $(TILE)/floorplan.odb
+pdn-tile: $(TILE)/pdn.odb
+place-tile: $(TILE)/place.odb $(TILE)/reports/place_summary.txt
+report-tile: $(TILE)/reports/place_summary.txt
+views-tile: $(TILE)/views/lra_tile_SS.lib $(TILE)/views/lra_tile_TT.lib $(TILE)/views/lra_tile_FF.lib
+eqcheck-tile: $(TILE)/equivalence.pass
+picture-tile: $(TILE)/place.png
+
+# synthesis
+$(TILE)/synth.sum: FORCE
+	$(call content_sum,$(TILE_RTL) $(TILE_SDC_FILES) tools/synth.tcl,$(LIBS_SS))
+
+$(TILE)/synth.v: $(TILE)/synth.sum
+	@echo "synthesis of lra_tile, log in $(TILE)/synth.log"
+	@SYNTH_OUT=$(TILE) SYNTH_TOP=lra_tile SYNTH_SOURCES=$(TILE_RTL_DIR)/lra_tile.v SYNTH_LIBRARY_DIRS=$(TILE_RTL_DIR) \
+	  SYNTH_BLACKBOXES= SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIRS="sdc /opt/signoff" \
+	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS= SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  $(call synthesize,$(TILE))
+	@grep -E '^(cells|registers|area|worst slack)' $(TILE)/synth_results.txt
+
+# floorplan with the scan swap, then the power grid
+$(TILE)/floorplan.sum: FORCE | $(TILE)/synth.v
+	$(call content_sum,$(TILE)/synth.v $(TILE_KIT) flow/tile_floorplan.tcl flow/scan_swap.tcl)
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.sum
+	$(TILE_ENV) CORNER=SS $(call layout,flow/tile_floorplan.tcl,$(TILE)/floorplan.log)
+
+$(TILE)/pdn.sum: FORCE | $(TILE)/floorplan.odb
+	$(call content_sum,$(TILE)/floorplan.odb $(TILE_KIT) flow/tile_pdn.tcl)
+
+$(TILE)/pdn.odb: $(TILE)/pdn.sum
+	$(TILE_ENV) CORNER=SS $(call layout,flow/tile_pdn.tcl,$(TILE)/pdn.log)
+
+# global placement, scan stitch, repair and detailed placement
+$(TILE)/place.sum: FORCE | $(TILE)/pdn.odb
+	$(call content_sum,$(TILE)/pdn.odb $(TILE_KIT) flow/tile_place.tcl flow/scan_stitch.tcl)
+
+$(TILE)/place.odb: $(TILE)/place.sum
+	$(TILE_ENV) CORNER=SS $(call layout,flow/tile_place.tcl,$(TILE)/place.log)
+
+$(TILE)/report.sum: FORCE | $(TILE)/place.odb
+	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_report.tcl)
+
+$(TILE)/reports/place_summary.txt: $(TILE)/report.sum
+	$(TILE_ENV) CORNER=SS STAGE=place FUNC_SDC=$(TILE_FUNC_SDC) $(call layout,flow/tile_report.tcl,$(TILE)/report.log)
+	@cat $@
+
+# views for the top, one corner a session
+$(TILE)/views.sum: FORCE | $(TILE)/place.odb
+	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_views.tcl)
+
+$(TILE)/views/lra_tile_%.lib: $(TILE)/views.sum
+	$(TILE_ENV) CORNER=$* STAGE=place $(call layout,flow/tile_views.tcl,$(TILE)/views_$*.log)
+
+# equivalence of the placed netlist with the RTL
+$(TILE)/equivalence.sum: FORCE | $(TILE)/place.odb
+	$(call content_sum,$(TILE)/place.v $(TILE)/synth.v $(TILE_RTL) $(EQUIVALENCE_JOB))
+
+$(TILE)/equivalence.pass: $(TILE)/equivalence.sum
+	$(call equivalence,$$(realpath $(TILE))/equivalence,lra_tile,$(TILE)/place.v,$(TILE)/stages,core_clk,$(LIBS_SS),$(TILE_RTL_DIR)/lra_tile.v,$(TILE_RTL_DIR))
+	touch $@
+
+# floorplan and scan targets of the placed tile
+TILE_CHECKED := $(TILE)/place.def
+
+check-floorplan-tile: $(TILE)/place.odb
+	DEF=$(TILE_CHECKED) SETTINGS=flow/tile_settings.tcl MACRO_LEFS= \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early-tile: $(TILE)/place.odb
+	signoff run signoff/lra_tile.toml --early $(TILE)/place.def
+
+$(TILE)/place.png: $(TILE)/place.odb
+	DEF=$(TILE)/place.def PICTURE=$@ MACRO_LEFS= QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(TILE)/picture.log 2>&1

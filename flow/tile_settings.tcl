@@ -1,0 +1,45 @@
+set design lra_tile
+
+# outline, 2:1 at 60% of the scan-ready cell area of the first synthesis
+set rows 213
+set sites 2170
+set core_space 1.08
+set aspect_ratio 2.0
+set utilization_limits {0.50 0.70}
+
+# every port on the south edge, which faces the spine in orientation R0
+set pin_edge bottom
+set pin_sides [list * $pin_edge]
+set pin_layers {M3 M5}
+set pin_corner_space 1.0
+set clock_pin core_clk
+
+# lane pins in lane order, then the middle band, then the adapter lane at the east end
+set lanes 32
+set lane_buses {act_data 8 wgt_data 4}
+set adapter_ports {adp_* ax_*}
+
+set signal_layers M2-M5
+set clock_layers M4-M5
+set supply_pin_layer M6
+set top_routing_layer M5
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+set place_density 0.68
+
+# one clock domain, four chains
+set scan_chains {core_clk {0 1 2 3}}
+
+# clock tree and repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL*}
+set repair_corners {SS FF}
+set clock_gate_cell ICG*
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_cluster_diameter 25
+set setup_margin 10
+set hold_margin 15
