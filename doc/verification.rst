@@ -1,0 +1,285 @@
+Verification
+============
+
+Two self-checking testbenches check the design against the reference model.
+``tb/lra_unit_tb.sv`` drives ``lra_unit`` at its ports: the fill stream, the
+result stream and the register ring. ``tb/lra_tile_tb.sv`` drives one
+``lra_tile`` with the stream that a tile sees inside the unit, so that the
+tile's gate-level runs and mutants stay short. Both are written from the
+specification and from the interface document, and neither refers to a
+signal inside the design. The expected values come from the reference model,
+whose case generator (``model/gen_cases.py``) writes the vectors in
+``tests/cases``.
+
+Each bench runs from the project root in Verilator (``--binary --timing``)
+and in the four-state simulator (see ``tools/``). A run is chosen by
+plusargs and reads its case with ``$readmemh``. It passes when its last line
+is ``BENCH PASS``. At the first mismatch it prints the time, the place and
+the expected and received values, then ``BENCH FAIL``, and ends with
+``$error``. The clock period is taken from ``+period_ns`` (default 1.111).
+
+Test vectors
+------------
+
+Every file begins with a comment line, which ``$readmemh`` skips.
+
+.. list-table:: Unit cases (``tests/cases/unit/NAME``)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Contents, one entry per line
+   * - config.hex
+     - Number of jobs, then seven words per job: SETS, GROUPS, LSB_EXP,
+       CONTROL without the start bit, fill beats, result beats, and a
+       cycles-per-row-group hint that the bench does not use.
+   * - fill.hex
+     - Every fill beat of every job in job beat order, as one hex digit of
+       ``fill_kind`` followed by 64 digits of ``fill_data``.
+   * - result.hex
+     - Every result beat in order, as one digit of ``res_last`` followed by
+       32 digits of ``res_data``.
+
+.. list-table:: Tile cases (``tests/cases/tile/NAME``)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Contents, one entry per line
+   * - config.hex
+     - Flags (bit 0 single-token, bit 1 adapter), LSB_EXP, rows, adapter
+       words, ax beats, tile index.
+   * - weights.hex
+     - The 32 weight blocks of each row in block order, {scale, data}.
+   * - act.hex
+     - The tile's activation beats of each row in broadcast order,
+       {scale, data}: 256 a row in batch mode, 32 in single-token mode.
+   * - adp.hex
+     - The tile's adapter words in program order, {op, scale, data}. LOAD
+       words are only those addressed to this tile.
+   * - out.hex
+     - Expected ``out_data`` of each row.
+   * - ax.hex
+     - Expected ``ax_data`` beats in order.
+
+Unit testbench
+--------------
+
+Inputs change at the falling edge of their clock and outputs are sampled
+there, so a transfer is decided half a cycle before the rising edge that
+makes it. ``ring_clk`` runs at 10 ns with an offset of 2.3 ns to
+``core_clk``. The resets are asserted and released 100 ps after a rising
+edge of their own clock, inside the 300 ps that the interface allows, and
+last exactly their minimum lengths: 40 ns for ``ring_rst_n``, and for
+``core_rst_n`` the smallest whole number of core cycles that reaches 80 ns
+(72 at 1.111 ns). Power-on holds both resets for 100 ns, and no output is
+judged before they are released.
+
+The fill stream offers the beats of fill.hex in order from the start of
+the run. Beats of a job that has not started are offered early, so the unit
+must refuse them with ``fill_ready`` low. A job is programmed by writing
+SETS, GROUPS and LSB_EXP and then CONTROL with the start bit. The bench
+polls STATUS until copy_pending clears before it writes again.
+
+The following are checked in every run:
+
+* every result beat and ``res_last`` against result.hex, in order;
+* a result beat, once offered, stays unchanged until it is taken;
+* ``fill_ready`` and ``res_valid`` stay low when no job runs or is
+  requested, and are never unknown after reset;
+* when the last result beat of a job is taken, exactly the job's fill beats
+  have been taken;
+* every ring beat one ``ring_clk`` cycle later: a taken write leaves nothing,
+  a taken read leaves a response of type 3, node 5 and the same address,
+  and any other beat leaves unchanged;
+* ``ring_out_valid`` stays low during a ring reset and for the beats at the
+  first two edges after it;
+* STATUS is idle at the end of the run, and nothing moves for 200 cycles
+  after the last job.
+
+A run fails when no fill or result beat is transferred for 60,000 core
+cycles, or when simulated time reaches 5 ms.
+
+.. list-table:: Unit runs
+   :header-rows: 1
+   :widths: 16 26 40 18
+
+   * - Run
+     - Plusargs
+     - Stimulus and checks
+     - Covers
+   * - workload
+     - ``+test=workload +case=workload``
+     - One batch job of three sets of 129 row groups with the adapter on,
+       fill always valid and ``res_ready`` always high. Prints
+       ``FIGURE lanes`` and ``FIGURE products_per_cycle`` (below) and the
+       times of the first and last result beat, which bound the full-load
+       window for power.
+     - R4, R7; sustained rate (specification, Operation)
+   * - small
+     - ``+test=small +case=small``
+     - Three jobs: S = 1 with R = 1, S = 2 with R = 6 (the adapter on), and
+       S = 1 with R = 64 (the adapter off). The third job runs with
+       ``res_ready`` held low until the fill has been idle for 2,000 cycles,
+       so that the result memory fills, and then drains.
+     - R2, R9
+   * - single
+     - ``+test=single +case=single``
+     - Single-token mode, the adapter on, S = 2, R = 3. Inside each set, the
+       first result beat of row group *g* + 1 must be taken at most 256
+       cycles after the first result beat of row group *g*.
+     - R8, R11
+   * - extremes
+     - ``+test=extremes +case=extremes``
+     - Seven batch jobs: maximum products of both signs in every lane, NaN
+       activations and scales, accumulator saturation, BF16 overflow and
+       flush to zero, LSB_EXP at −256 and +255.
+     - R1; specification, Arithmetic
+   * - adapter_fp
+     - ``+test=adapter_fp +case=adapter_fp``
+     - Adapter values that reach FP32 overflow, flush to zero, infinity,
+       NaN, infinity minus infinity and saturation of B·u.
+     - specification, Adapter
+   * - pressure
+     - ``+test=pressure +case=pressure +seed=1``
+     - ``res_ready`` alternates between 200 to 3,000 cycles low and 20 to
+       420 cycles high. The fill stream pauses after a beat for 1 to 8
+       cycles (one beat in 8) or 100 to 1,000 cycles (one beat in 128).
+     - R9; valid and ready rule
+   * - core_reset
+     - ``+test=core_reset +case=reset``
+     - After the first result, ``res_ready`` is held low and ``core_rst_n``
+       is asserted in a cycle in which a fill transfer is pending and a
+       result beat waits. ``fill_ready`` and ``res_valid`` must be low
+       50 ps later and at the next edge. During the reset a write of SETS
+       must be dropped (write_dropped set, SETS unchanged) and a write of
+       STATUS must clear write_dropped. The start write is then sampled at
+       the fourth ``ring_clk`` edge after the release, must be taken, and
+       the job is run again from its first beat.
+     - R3, R5, S1, S2
+   * - ring_reset
+     - ``+test=ring_reset +case=reset``
+     - A copy is timed by reading STATUS on every ring cycle. Each ring
+       reset is asserted while a beat for another node is on ``ring_out``,
+       and ``ring_out_valid`` must be low 50 ps later. A ring reset in the
+       middle of the job must leave the job running (busy set, all results
+       correct) while the shadow registers return to their reset values. The reset is then swept from the edge before the one that
+       samples the start write to the last edge with copy_pending set. At
+       each step the job either runs to its end with correct results (copy
+       made) or does not start, takes no fill beat and leaves STATUS clear
+       (request withdrawn). A start write during the reset must not start
+       a job, and a reset at the last step must not cancel it. After every
+       release the beats at the first two edges must be discarded and the
+       read at the third edge taken.
+     - R5; interface, Resets
+   * - both_reset
+     - ``+test=both_reset +case=reset``
+     - Both resets at their minimum lengths, asserted within one ring cycle
+       of each other during the adapter pass with a fill transfer pending.
+       The registers must read their reset values, and the job is then run
+       cleanly.
+     - R3, R5, S2
+   * - ring
+     - ``+test=ring +case=small``
+     - Reset values, ID, unlisted addresses, the width of LSB_EXP, writes to
+       ID, beats of other nodes, responses and reserved types forwarded
+       unchanged, a read in the cycle after a write. A fill beat of a
+       reserved kind sets bad_kind, which clears when the next job starts.
+       Job 1 is started while job 0 runs: writes during the pending copy
+       are dropped and set write_dropped, a write of 0 to STATUS keeps it,
+       a write of 1 clears it, and with the last result of job 0 held back
+       for 80 ring cycles the copy must stay pending and no beat of job 1
+       may be taken. Job 2 is not started, so its beats must stay in the
+       stream.
+     - R10; interface, Job registers and the register ring
+   * - gaps
+     - ``+test=gaps +case=single +seed=2``
+     - Single-token case with a random ``res_ready`` (half of the cycles)
+       and pauses of 1 to 4 cycles after one fill beat in 4.
+     - R8; valid and ready rule
+
+The throughput figure counts the products of every row group of the
+workload, 8 tiles × 32 blocks × 32 elements × 8 tokens = 65,536 for each
+row group, and divides them by the core cycles between the first and the
+last result beat:
+
+   P = S × R × 65,536 / (*t*\ :sub:`last` − *t*\ :sub:`first`)
+
+The locked goal products_per_lane_cycle is P divided by the lanes and must
+reach 8. The bench prints the lanes as a constant (32) and does not read
+them from the design.
+
+Tile testbench
+--------------
+
+The tile bench follows the tile protocol of the interface document, with
+the inputs changed at the falling edge and the reset held for 80 cycles.
+
+* Batch rows are sent as 32 blocks of eight beats (token-minor) with
+  ``act_first`` on block 0, ``act_last`` on block 31 and ``act_swap`` on
+  token 0. Without gaps the strobe for block *b* + 1 comes with the beat of
+  block *b* whose token equals the tile index, as the top's round-robin
+  read gives it.
+* Single-token rows are 256 beats, of which the tile's own 32 (from beat
+  32\ *i*) have ``act_en`` high and ``act_swap`` on every beat. The other
+  224 carry random data with ``act_en`` low. Each strobe comes in the cycle
+  of the previous swap.
+* A strobe never comes before the swap of the block before it, and always
+  at least one cycle before its own swap.
+* The beats with ``act_last`` of row *r* + 1 are held until the cycle after
+  ``out_valid`` of row *r*.
+* The adapter words of adp.hex are sent in order against eight credits.
+  Each group of four LOAD words is placed in tile order among 28 words with
+  ``adp_sel`` low for the other tiles, which take no credit. Broadcast words
+  have a random ``adp_sel``.
+* While a valid is low its data, flags and selects are random.
+
+Each ``out_valid`` cycle is one row and each ``ax_valid`` cycle one beat,
+checked in order against out.hex and ax.hex. A credit pulse that would
+raise the count above 8 fails, and all 8 credits must be back at the end.
+A run fails when nothing moves for 40,000 cycles.
+
+.. list-table:: Tile runs
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Plusargs
+     - Case
+     - Covers
+   * - ``+case=tile_batch``
+     - Six batch rows with the adapter on: a full A·x pass ending in RETURN,
+       then U words for every row.
+     - batch protocol, adapter program
+   * - ``+case=tile_single``
+     - Four single-token rows with the adapter on and a RETURN.
+     - R11
+   * - ``+case=tile_pairs``
+     - All 16 × 256 FP4 × FP8 code pairs in one lane position and in every
+       lane, and maximum products of both signs.
+     - R1
+   * - ``+case=tile_window``
+     - Saturation, NaN, LSB_EXP extremes, BF16 overflow and flush to zero.
+     - specification, Alignment and Output conversion
+   * - ``+case=tile_fp``
+     - FP32 and B·u corner cases with the adapter on.
+     - specification, Adapter
+   * - ``+case=tile_batch +gaps=1 +seed=3``
+     - tile_batch with a random idle cycle before one beat in four, random
+       strobe times inside the allowed window, and random idle cycles on
+       the adapter bus.
+     - strobe, swap, act_last and credit rules
+   * - ``+case=tile_single +gaps=1 +seed=4``
+     - tile_single with the same random gaps, so that strobes and swaps of
+       single-token rows also come apart.
+     - strobe and swap rules, R11
+   * - ``+case=tile_fp +gaps=1 +seed=5``
+     - tile_fp with the same random gaps, with the credits run down.
+     - credit rule, specification, Adapter
+
+Not covered here
+----------------
+
+The scan shift through every chain and the four-state reset simulation are
+separate scripts. Both benches assume 32 lanes. With fewer, the tile bench
+holds each beat for 32/LANES cycles once its LANES constant is changed,
+and the unit bench scales the single-token spacing by the same constant.
