@@ -220,3 +220,341 @@ so these figures are estimates.
 
 Top
 ---
+
+The top holds the eight tiles, the ten SRAMs and about 27,000 cells of its
+own. Its floorplan follows the data flow: the tiles stand in two rows of
+four with their ports facing a horizontal spine, and the spine widens in the
+middle into a column that holds the SRAMs, the broadcast sources, the fill
+and the drain. Every object is found in the netlist by its instance name or
+its cell, and every size below is computed by the floorplan from the
+synthesized netlist and the tile's abstract.
+
+Outline
+~~~~~~~
+
+The core is a 3:1 rectangle at 54% starting utilization. The placed area
+counts the outline of each tile, each SRAM and every cell of the first
+synthesis, before the scan swap. The core height is rounded down to two rows
+(0.54 um) and the width to the site (0.054 um). A margin of 1.08 um keeps
+the rails and straps off the die edge, so that the only supply pins are the
+M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Eight tile outlines of 119.34 × 59.67 um
+     - 56,968.1 um²
+   * - Ten SRAMs
+     - 12,267.3 um²
+   * - Cells of the synthesized netlist (26,672 cells, 7,303 flip-flops)
+     - 3,876.7 um²
+   * - Placed area
+     - 73,112.1 um²
+   * - Core area at 54%
+     - 135,392.8 um²
+   * - Core
+     - 636.66 × 212.22 um (135,112.0 um², 54.1%)
+   * - Die
+     - 638.82 × 214.38 um
+   * - Channel inside a tile pair
+     - 4.968 um
+   * - Central column (636.66 − 4 × 119.34 − 2 × 4.968)
+     - 149.364 um
+   * - Spine (212.22 − 2 × 59.67)
+     - 92.88 um
+
+The column width hardly depends on the tile size. With a 2:1 tile of area
+*A* it is about 151 um less twice the pair channel, because the core width
+grows with the square root of 8\ *A* as the tile width does. The floorplan
+stops when the column leaves less than 24 um for the channels of the north
+band.
+
+Tiles
+~~~~~
+
+Tiles 0 to 3 form the north row from west to east in orientation R0, so that
+their port edge faces south onto the spine. Tiles 4 to 7 form the south row,
+mirrored (MX), with their port edge facing north. The column splits each row
+into a west and an east pair, and the broadcast arm on each side of the
+column feeds the four tiles of its pair of pairs: the west arm tiles 0, 1, 4
+and 5, the east arm tiles 2, 3, 6 and 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - u_tile0, u_tile1, u_tile2, u_tile3
+     - R0
+     - (1.08, 153.63), (125.388, 153.63), (394.092, 153.63), (518.40, 153.63)
+   * - u_tile4, u_tile5, u_tile6, u_tile7
+     - MX
+     - (1.08, 1.08), (125.388, 1.08), (394.092, 1.08), (518.40, 1.08)
+
+Central column
+~~~~~~~~~~~~~~
+
+The SRAMs cannot be rotated, and their pins lie on the west edge in R0 and
+on the east edge in MY. They stand in two bands of 84 um, one against the
+north edge and one against the south edge, with a waist of 43.7 um between
+them at the height of the spine.
+
+The north band holds the activation and weight banks with their read-data
+pins at the bottom. The two activation banks face a shared centre channel,
+where the broadcast source registers are placed, and each weight bank faces
+the channel beside its activation bank. The backs of the weight banks stand
+1.08 um inside the column edges. The channels share what the four macros
+leave of the column: 149.364 − 2 × 1.08 − 2 × 33.25 − 2 × 16.72 = 47.264 um,
+of which each side channel takes 11.772 um and the centre channel 23.72 um.
+The band starts at 129.06 um, so the lower 24.6 um of the 36.8 um of
+read-data pins lie within the spine.
+
+The south band holds the adapter stack (``u_adp_ram0`` below
+``u_adp_ram1``) and the weight-scale stack on the west side, facing east,
+and the result bank and the activation-scale bank on the east side, facing
+west. The fill and drain logic lies between them, above the fill and result
+pins. The activation-scale bank stands at the top of the band, next to the
+waist, because its read data go to the broadcast source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left (um)
+     - Pins face
+   * - u_wgt_ram0
+     - fakeram_256x128
+     - MY
+     - (245.808, 129.06)
+     - west side channel
+   * - u_act_ram0
+     - fakeram7_256x256
+     - MY
+     - (274.30, 129.06)
+     - centre channel
+   * - u_act_ram1
+     - fakeram7_256x256
+     - R0
+     - (331.27, 129.06)
+     - centre channel
+   * - u_wgt_ram1
+     - fakeram_256x128
+     - R0
+     - (376.292, 129.06)
+     - east side channel
+   * - u_adp_ram0, u_adp_ram1
+     - fakeram_256x64
+     - MY
+     - (245.808, 1.08), (245.808, 43.20)
+     - channel to the weight-scale stack
+   * - u_wsc_ram0, u_wsc_ram1
+     - fakeram7_256x32
+     - MY
+     - (274.30, 1.08), (274.30, 43.20)
+     - fill and drain logic
+   * - u_asc_ram
+     - fakeram7_128x64
+     - R0
+     - (347.80, 63.72)
+     - fill and drain logic
+   * - u_res_ram
+     - fakeram_256x128
+     - R0
+     - (376.292, 1.08)
+     - fill and drain logic
+
+Keep-outs and regions
+~~~~~~~~~~~~~~~~~~~~~
+
+The channel inside each tile pair and the 1.08-um slits between the tiles
+and the backs of the column's macros are placement blockages. Rows are cut
+1 um around every macro, and row pieces shorter than 5 um are dropped, so
+that no row is left inside a keep-out and every row piece has taps.
+
+Two groups of cells are held in regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Box (um)
+   * - ring node
+     - ``u_ring``
+     - west end of the spine, 20 um wide: (1.08, 60.75) to (21.08, 153.63)
+   * - job control
+     - ``u_job``
+     - the waist of the column: (244.728, 85.32) to (394.092, 129.06)
+
+The job registers feed the sequencer, the drain and all eight tiles, so they
+are held in the middle of the die. Only their copy from the shadow registers
+of the ring node crosses the west arm, and that path is a crossing with a
+bound of one core period. Regions for the arms were tried and dropped,
+because the placer then kept every other cell out of the arms and the
+broadcast paths took detours (worst slack −1.5 ns).
+
+Pins
+~~~~
+
+Signal pins are on M5 along the south edge and on M4 along the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Place (um)
+   * - ``core_clk``
+     - south
+     - 319.41, the middle of the column, where the clock trunk starts
+   * - ``fill_ready``, ``core_rst_n``, ``res_valid``
+     - south
+     - 319.91 to 321.41, side by side
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - 321.41 to 329.41
+   * - ``fill_valid``, ``fill_kind``, ``fill_data``
+     - south
+     - 282.66 to 318.91, under the fill logic
+   * - ``res_ready``, ``res_last``, ``res_data``
+     - south
+     - 329.41 to 376.29, next to the result bank
+   * - ``ring_*``, ``scan_in[8]``, ``scan_out[8]``
+     - west
+     - 60.75 to 153.63, the height of the spine
+
+``core_rst_n`` gates ``fill_ready`` and ``res_valid`` combinationally, and the
+path from the reset pin to either output has only 276 ps of the port budgets
+(1,111 − 35 − 300 − 500), so the three pins stand together.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the rows of the top's cells
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps outside the macros, VSS and VDD 0.072 um apart
+     - 0.12 um
+     - 10.8 um
+   * - M5 over each SRAM
+     - vertical straps that pick up the SRAM's M4 supply bars
+     - 0.12 um
+     - 2.16 um
+   * - M6
+     - horizontal straps, 0.096 um apart, also over the SRAMs
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - vertical straps, 0.64 um apart, over the whole core and the tiles
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal straps, 1.6 um apart
+     - 1.6 um
+     - 10.8 um
+   * - M9
+     - vertical straps, 1.6 um apart, the supply pins of the top
+     - 1.6 um
+     - 10.8 um
+
+The tiles' M6 straps are joined from the M7 straps, which cross each tile
+every 10.8 um for each net, inside the 20 um that the tile's grid needs. The
+vias between M6 and M7 have a cut pitch of 0.078 um and those between M8 and
+M9 one of 0.114 um, because the generator's default via arrays place the cuts
+closer than the spacing rules allow.
+
+The top's share of the static-drop budget is 2% of 0.7 V, or 14 mV per rail.
+The unit draws about 375 mW at TT: 280 mW in the tiles, 30 mW in the SRAMs
+and about 65 mW in the top's cells, taken at the tiles' power per cell area.
+That is 536 mA, or 4.0 uA/um² over the core. Each M9 strap collects the
+current of a 10.8-um stripe, 43 uA/um, and has 0.25 ohm/um (0.4 ohm a
+square at 1.6 um). With feed points every 50 um along each strap, which
+stands for a bump pitch not yet fixed by the SoC, it drops 43 uA/um × 0.25
+ohm/um × (50 um)² / 8 = 3.4 mV. The M8 straps carry the current across, so
+the rest of the budget covers the stacks down to M7 and M6.
+
+Placement
+~~~~~~~~~
+
+Tiles and SRAMs are fixed before placement. Each register of the two
+broadcast arms is then put halfway between the middle of the die, where the
+broadcast sources stand, and the middle of the tile pins that it drives, and
+held there through global placement. The wire from the column to the
+repeater and the wire from the repeater to its four tiles then share the
+distance, and neither exceeds the reach of one period. Left to the placer,
+the repeaters gather in the column, next to their sources.
+
+Global placement is timing-driven with a target density of 0.60. The scan
+chains are stitched next, every port gets a buffer, and the design rules are
+repaired. Setup is repaired at this stage already, because most paths of the
+top cross an arm or a tile row and the buffers of the rule repair are too
+weak for such distances. Detailed placement follows. Signals route on M2 to
+M7, and clock nets that reach no register on M4 to M7. Wires are estimated
+with the kit's mean values for signals and with M5 for the clock.
+
+Scan
+~~~~
+
+The top has nine chains. The flip-flops of ``core_clk`` are cut into eight
+strips from west to east, and the strips go to chains 0, 4, 1, 5, 2, 6, 3
+and 7 in that order, so that each strip lies near the tile of its chain.
+Each chain is then laid out as a loop, up its strip over every second element
+and back down over the others, so that both of its ends are near the scan
+pins on the south edge. Tile *k* joins chain *k* after the element nearest
+its ``scan_in[0]``, and the chain runs through the tile's four chains in
+order before it goes on. Chain 8 holds the 84 flip-flops of ``ring_clk`` and
+starts and ends on the west edge. Each core chain holds 902 or 903 of the
+top's 7,213 flip-flops on ``core_clk`` (chain 7 holds 898) and the four chains
+of its tile. The two reset synchronizers are left out, since they reset
+asynchronously.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+The figures are from the placement of the synthesized netlist above, at SS
+with ideal clocks and estimated wires. The tiles are timed by the Liberty
+model of the placed tile and the SRAMs by their typical-only model with a
+10% derate, so the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Cells (with port buffers and repairs, without taps)
+     - 64,505
+   * - Cell area
+     - 7,628.0 um²
+   * - Utilization (cells, SRAMs and tiles over the core)
+     - 56.9%
+   * - LVT share of the cells
+     - 11.9%
+   * - Worst setup slack, all paths
+     - −54.2 ps (``scan_en`` into ``u_tile0``)
+   * - Total negative slack
+     - −123.4 ps
+   * - Worst setup slack, paths from ``scan_en`` and ``test_mode`` left out
+     - −19.4 ps (``u_adapter.queue_count[9]``)
+   * - Global route
+     - no overflow, 13.7% of the tracks of M2 to M7
+
+Five of the six failing endpoints are the ``scan_en`` pins of the tiles. The
+flow's constraints leave ``scan_en`` free so that shift paths get hold
+repair, and so time it against the 1.111-ns clock, which it never meets in
+use. The sixth is a path of 33 logic levels inside the top.

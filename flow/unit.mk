@@ -1,0 +1,82 @@
+UNIT := $(BUILD)/lra_unit
+UNIT_TOP_FILE := rtl/lra_unit.v
+UNIT_SDC := sdc/lra_unit.sdc
+UNIT_SDC_FILES := $(UNIT_SDC) sdc/lra_unit_func.sdc sdc/lra_unit_common.sdc
+UNIT_RTL := $(sort $(wildcard rtl/*.v))
+UNIT_KIT := flow/asap7.tcl flow/unit_settings.tcl $(UNIT_SDC_FILES)
+
+# The SRAMs have one typical view, which stands for every corner.
+UNIT_SRAMS := fakeram_256x128 fakeram7_256x32 fakeram7_256x256 fakeram7_128x64 fakeram_256x64
+UNIT_SRAM_LEFS := $(foreach sram,$(UNIT_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+UNIT_SRAM_LIBS := $(foreach sram,$(UNIT_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# the placed tile's abstract and timing views
+TILE_VIEWS := $(TILE)/views
+UNIT_TILE_VIEWS := $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_SS.lib
+
+# the settings that every layout session of the top reads
+UNIT_MACRO_LEFS := $(UNIT_SRAM_LEFS) $(TILE_VIEWS)/lra_tile.lef
+UNIT_ENV := BUILD=$(UNIT) SDC=$(UNIT_SDC) CORNER=SS MACRO_LEFS="$(UNIT_MACRO_LEFS)" \
+  MACRO_LIBS_SS="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_SS.lib"
+
+.PHONY: synth-unit floorplan-unit pdn-unit place-unit report-unit check-floorplan-unit \
+  early-unit picture-unit
+
+synth-unit: $(UNIT)/synth.v
+floorplan-unit: $(UNIT)/floorplan.odb
+pdn-unit: $(UNIT)/pdn.odb
+place-unit: $(UNIT)/place.odb $(UNIT)/reports/place_summary.txt
+report-unit: $(UNIT)/reports/place_summary.txt
+picture-unit: $(UNIT)/unit_placed.png
+
+# synthesis, with the tile as a black box
+$(UNIT)/synth.sum: FORCE
+	$(call content_sum,$(UNIT_RTL) $(UNIT_SDC_FILES) tools/synth.tcl,$(LIBS_SS) $(UNIT_SRAM_LIBS))
+
+$(UNIT)/synth.v: $(UNIT)/synth.sum
+	SYNTH_OUT=$(UNIT) SYNTH_TOP=lra_unit SYNTH_SOURCES=$(UNIT_TOP_FILE) SYNTH_LIBRARY_DIRS=rtl \
+	  SYNTH_BLACKBOXES=lra_tile SYNTH_SDC=$(UNIT_SDC) SYNTH_SDC_DIRS="sdc /opt/signoff" \
+	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(UNIT_SRAM_LIBS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(UNIT_SRAM_LEFS)" \
+	  $(call synthesize,$(UNIT))
+	@grep -E '^(cells|registers|area|worst slack)' $(UNIT)/synth_results.txt
+
+# floorplan with the scan swap, then the power grid
+$(UNIT)/floorplan.sum: FORCE | $(UNIT)/synth.v $(TILE_VIEWS)/lra_tile_SS.lib
+	$(call content_sum,$(UNIT)/synth.v $(UNIT_TILE_VIEWS) $(UNIT_KIT) flow/unit_floorplan.tcl flow/scan_swap.tcl)
+
+$(UNIT)/floorplan.odb: $(UNIT)/floorplan.sum
+	$(UNIT_ENV) $(call layout,flow/unit_floorplan.tcl,$(UNIT)/floorplan.log)
+	@grep '^outline' $(UNIT)/floorplan.log
+
+$(UNIT)/pdn.sum: FORCE | $(UNIT)/floorplan.odb
+	$(call content_sum,$(UNIT)/floorplan.odb $(UNIT_KIT) flow/unit_pdn.tcl)
+
+$(UNIT)/pdn.odb: $(UNIT)/pdn.sum
+	$(UNIT_ENV) $(call layout,flow/unit_pdn.tcl,$(UNIT)/pdn.log)
+
+# global placement, scan stitch through the tiles, repair and detailed placement
+$(UNIT)/place.sum: FORCE | $(UNIT)/pdn.odb
+	$(call content_sum,$(UNIT)/pdn.odb $(UNIT_KIT) flow/unit_place.tcl flow/scan_stitch.tcl)
+
+$(UNIT)/place.odb: $(UNIT)/place.sum
+	$(UNIT_ENV) $(call layout,flow/unit_place.tcl,$(UNIT)/place.log)
+
+$(UNIT)/report.sum: FORCE | $(UNIT)/place.odb
+	$(call content_sum,$(UNIT)/place.odb $(UNIT_KIT) flow/unit_report.tcl)
+
+$(UNIT)/reports/place_summary.txt: $(UNIT)/report.sum
+	$(UNIT_ENV) STAGE=place $(call layout,flow/unit_report.tcl,$(UNIT)/report.log)
+	@cat $@
+
+# floorplan and scan targets of the placed top
+check-floorplan-unit: $(UNIT)/place.odb
+	DEF=$(UNIT)/place.def SETTINGS=flow/unit_settings.tcl MACRO_LEFS="$(UNIT_MACRO_LEFS)" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early-unit: $(UNIT)/place.odb
+	signoff run signoff/lra_unit.toml --early $(UNIT)/place.def
+
+$(UNIT)/unit_placed.png: $(UNIT)/place.odb
+	DEF=$(UNIT)/place.def PICTURE=$@ MACRO_LEFS="$(UNIT_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(UNIT)/picture.log 2>&1

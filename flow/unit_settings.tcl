@@ -1,0 +1,45 @@
+set design lra_unit
+
+# outline: 3:1 at 54% of the cells, SRAMs and tile outlines, derived in the physical design document
+set utilization 0.54
+set aspect_ratio 3.0
+set utilization_limits {0.50 0.66}
+set core_space 1.08
+set pair_channel 5.0
+set edge_gap 1.1
+set ring_region_width 20.0
+
+# fill, result, clock, reset and test pins on the south edge, the ring on the west edge
+set pin_sides {{scan_in\[8\]} left {scan_out\[8\]} left ring_* left * bottom}
+set pin_edge bottom
+set pin_layers {M4 M5}
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+set top_routing_layer M7
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 5.0
+set macro_halo 1.0
+
+set place_density 0.60
+
+# SRAM pins lie on the west edge, so MY turns them east; nothing may rotate
+set macro_orientations {lra_tile {R0 MX} fakeram* {R0 MY}}
+
+# Strips of core flops are cut from west to east, so the chains go to the
+# tiles in the same order: north and south tile of each slot in turn.
+set scan_chains {core_clk {0 4 1 5 2 6 3 7} ring_clk {8}}
+
+# keep-outs: the placement blockages of the floorplan, once a layout is loaded
+set keep_outs {}
+if {[ord::get_db_block] ne "NULL"} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      ord::dbu_to_microns $value
+    }]
+  }
+}
