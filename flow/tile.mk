@@ -10,7 +10,8 @@ TILE_KIT := flow/asap7.tcl flow/tile_settings.tcl $(TILE_SDC_FILES)
 TILE_ENV := BUILD=$(TILE) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=
 
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile report-tile views-tile \
-  eqcheck-tile check-floorplan-tile early-tile picture-tile
+  eqcheck-tile check-floorplan-tile early-tile picture-tile cts-tile route-tile finish-tile \
+  signoff-tile
 
 synth-tile: $(TILE)/synth.v
 floorplan-tile: $(TILE)/floorplan.odb
@@ -20,6 +21,9 @@ report-tile: $(TILE)/reports/place_summary.txt
 views-tile: $(TILE)/views/lra_tile_SS.lib $(TILE)/views/lra_tile_TT.lib $(TILE)/views/lra_tile_FF.lib
 eqcheck-tile: $(TILE)/equivalence.pass
 picture-tile: $(TILE)/place.png
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/route.odb
+finish-tile: $(TILE)/final.gds
 
 # synthesis
 $(TILE)/synth.sum: FORCE
@@ -60,12 +64,49 @@ $(TILE)/reports/place_summary.txt: $(TILE)/report.sum
 	$(TILE_ENV) CORNER=SS STAGE=place FUNC_SDC=$(TILE_FUNC_SDC) $(call layout,flow/tile_report.tcl,$(TILE)/report.log)
 	@cat $@
 
-# views for the top, one corner a session
-$(TILE)/views.sum: FORCE | $(TILE)/place.odb
-	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_views.tcl)
+# clock tree, then setup repair at SS and hold repair at FF
+$(TILE)/cts.sum: FORCE | $(TILE)/place.odb
+	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_cts.tcl)
+
+$(TILE)/cts.odb: $(TILE)/cts.sum
+	$(TILE_ENV) $(call layout,flow/tile_cts.tcl,$(TILE)/cts.log)
+
+# global route with repair, detailed route and a hold round on the extracted wires
+$(TILE)/route.sum: FORCE | $(TILE)/cts.odb
+	$(call content_sum,$(TILE)/cts.odb $(TILE_KIT) flow/tile_route.tcl)
+
+$(TILE)/route.odb: $(TILE)/route.sum
+	$(TILE_ENV) $(call layout,flow/tile_route.tcl,$(TILE)/route.log)
+
+# fill, final database and DEF, extraction and the timing summary
+$(TILE)/finish.sum: FORCE | $(TILE)/route.odb
+	$(call content_sum,$(TILE)/route.odb $(TILE_KIT) flow/tile_finish.tcl)
+
+$(TILE)/final.odb: $(TILE)/finish.sum
+	$(TILE_ENV) $(call layout,flow/tile_finish.tcl,$(TILE)/finish.log)
+	@cat $(TILE)/reports/final_summary.txt
+
+# GDS from the final DEF and the cells' own layouts, on the platform's layer map
+TILE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(TILE)/gds.sum: FORCE | $(TILE)/final.odb
+	$(call content_sum,$(TILE)/final.def scripts/gds_merge.py,$(TILE_CELL_GDS))
+
+$(TILE)/final.gds: $(TILE)/gds.sum
+	$(PYTHON) scripts/gds_merge.py --def $(TILE)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(TILE_CELL_GDS) --top lra_tile --out $@
+
+# views for the top from the routed tile and its parasitics, one corner a session
+$(TILE)/views.sum: FORCE | $(TILE)/final.odb
+	$(call content_sum,$(TILE)/final.odb $(TILE)/final.spef $(TILE_KIT) flow/tile_views.tcl)
 
 $(TILE)/views/lra_tile_%.lib: $(TILE)/views.sum
-	$(TILE_ENV) CORNER=$* STAGE=place $(call layout,flow/tile_views.tcl,$(TILE)/views_$*.log)
+	$(TILE_ENV) CORNER=$* STAGE=final $(call layout,flow/tile_views.tcl,$(TILE)/views_$*.log)
+
+# Whole sign-off by default. ONLY=group,check runs a part into a folder of its own.
+signoff-tile: $(TILE)/final.gds
+	signoff run signoff/lra_tile.toml -j $(THREADS) \
+	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/lra_tile.$(subst $(comma),-,$(ONLY)))
 
 # equivalence of the placed netlist with the RTL
 $(TILE)/equivalence.sum: FORCE | $(TILE)/place.odb

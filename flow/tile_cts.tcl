@@ -4,12 +4,12 @@ set build $::env(BUILD)
 
 # Repair needs setup at SS and hold at FF in one session, so both corners are
 # read here rather than through the one-corner set-up of the other stages.
-define_corners {*}$repair_corners
+define_corners {*}$timing_corners
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-foreach corner $repair_corners {
+foreach corner $timing_corners {
   foreach lib $::env(LIBS_$corner) {
     read_liberty -corner $corner $lib
   }
@@ -55,8 +55,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_latency
-report_clock_skew
+foreach corner $timing_corners {
+  report_clock_latency -scenes $corner
+}
 
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
 repair_design
@@ -66,10 +67,10 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+foreach corner $timing_corners {
+  puts [format "%s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene $corner] \
+    [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
 report_design_area
 
 write_db $build/cts.odb

@@ -32,14 +32,25 @@ set place_density 0.68
 # one clock domain, four chains
 set scan_chains {core_clk {0 1 2 3}}
 
-# clock tree and repair
+# clock tree and repair, with the cells barred in the one-corner set-up
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL*}
-set repair_corners {SS FF}
+set timing_corners {SS FF}
 set clock_gate_cell ICG*
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_cluster_diameter 25
+
+# Margins in ps. Hold keeps about 10 ps at FF after extraction, because the
+# top reads hold inside a tile a few ps worse in flat timing.
 set setup_margin 10
 set hold_margin 15
+set routed_hold_margin 10
+
+# routing
+set bottom_routing_layer M2
+set route_adjustment 0.25
+
+# fill, with no decap, which can break the spacing to routed wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
