@@ -251,8 +251,49 @@ Tile cases
      - 2
      - −40
      - Both jobs of adapter_fp in sequence, 8 rows and 32 ax beats.
+   * - tile_fp_nan
+     - 7
+     - −20
+     - Two random batch jobs with the adapter on and S = 1, 5 rows and 16 ax
+       beats. In the first (R = 4) the tile's rows hold a NaN B value, −infinity
+       with a subnormal, and eight finite B values whose exponent field differs
+       from 0xFF in one bit, and rank 14 holds eight such A values against
+       activations at scale 10, so that its u stays finite. The second (R = 1)
+       has one NaN A value in rank 15 against FP8 values from the smallest
+       subnormal to 448 of both signs and zeros of both signs, so that u is
+       NaN for every token and every result is NaN.
+   * - tile_round
+     - 0
+     - −100
+     - 18 rows with the adapter off. In rows 0 to 15 each token sums signed
+       powers of two of the window, one block for each term (FP4 0.5 in lane
+       0 against FP8 code 0x01 or 0x81, weight scale 100). The sums are ties
+       to even and ties to odd for every leading-one position from 8 to 46,
+       ties plus one LSB from 9 to 46, −2^47, sums with a rounding carry or
+       just below a tie, and short sums with the leading one below bit 8.
+       Rows 16 and 17 hold random data with weight scales up to 10 and
+       activation scales of 150 to 175, where 264 + L is 164.
+   * - tile_high
+     - 0
+     - 255
+     - 5 rows with the adapter off whose scale sums *ew* + *ea* lie in 236 to
+       262, 489 to 508, 0 to 30, 255 to 290 and 0 to 508. Weights are
+       positive or zero, and so are the activations of tokens 0 to 3, so a
+       block shifted out leaves +0 there and −1 for a negative block sum.
 
 A tile case has a single LSB_EXP, and no value of it gives both BF16
 overflow and flush to zero, because the leading one of a 48-bit sum takes
-only 48 positions while 254 exponents lie between the two limits. tile_window therefore shows flush to zero and saturation, and the
-unit case extremes covers BF16 overflow and LSB_EXP at −256 and +255.
+only 48 positions while 254 exponents lie between the two limits.
+tile_window therefore shows flush to zero and saturation, tile_high shows
+BF16 overflow at LSB_EXP = 255, and the unit case extremes covers both
+limits and LSB_EXP at −256.
+
+In tile_fp_nan the other rank of each job sums 1, one term *p* and −1 in
+block 20, a different *p* for each token. Its significand has exactly one
+bit below the round bit of 1 + *p*, so that bit alone decides the rounding.
+In the first job *p* = 2^−24 (1 + 2^−*k*) rounds up, which leaves u =
+2^−23. In the second, *p* = −2^−25 (1 + 2^−*k*) rounds down to 1 − 2^−24,
+which leaves u = −2^−24. The first job takes *k* = 2 to 7, 9 and 10, the
+second *k* = 1 to 7 and 9. For *k* = 9 and 10 the term is an A value with
+eight significant bits times an FP8 factor of 1.5 or 1.25, and the other
+terms have a factor of 1.

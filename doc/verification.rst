@@ -275,6 +275,20 @@ A run fails when nothing moves for 40,000 cycles.
    * - ``+case=tile_fp +gaps=1 +seed=5``
      - tile_fp with the same random gaps, with the credits run down.
      - credit rule, specification, Adapter
+   * - ``+case=tile_fp_nan``
+     - NaN, infinite and subnormal B values in the tile's rows, a NaN A value
+       in one of its ranks, finite A and B values whose exponent field is one
+       bit away from 0xFF, and FP32 sums whose rounding rests on one sticky
+       bit.
+     - specification, Adapter
+   * - ``+case=tile_round``
+     - Ties to even, ties to odd and ties plus one LSB at every leading-one
+       position of the 48-bit sum, and activation scales at and above
+       264 + L.
+     - specification, Alignment and Output conversion
+   * - ``+case=tile_high``
+     - LSB_EXP = 255 with shifts from −519 to −11, among them −283 to −257.
+     - specification, Alignment
 
 Not covered here
 ----------------

@@ -339,6 +339,70 @@ def adapter_fp_case():
     return [adapter_fp_job(), adapter_specials_job()]
 
 
+# NaN and near-NaN adapter factors in the tile's own ranks and rows
+
+NAN_TILE = 7
+NEAR_NAN_FIELDS = [0xFF ^ (1 << bit) for bit in range(8)]
+
+
+def near_nan_bf16(rng):
+    """Finite BF16 values whose exponent field differs from 0xFF in one bit."""
+    signs = rng.integers(0, 2, len(NEAR_NAN_FIELDS)) << 15
+    mantissas = rng.integers(1, 128, len(NEAR_NAN_FIELDS))
+    return [int(sign | (field << 7) | mantissa)
+            for sign, field, mantissa in zip(signs, NEAR_NAN_FIELDS, mantissas)]
+
+
+# 1 + p - 1 for each token, where p has one significand bit below the round bit of 1 + p,
+# so that a lost sticky bit turns its rounding into a tie. Terms are (A value, FP8 code).
+STICKY_ADD = [(2.0**-24 * (1 + 2.0**-k), ONE) for k in range(2, 8)]
+STICKY_ADD += [(2.0**-25 * 171 / 128, 0x3C), (2.0**-25 * 205 / 128, 0x3A)]
+STICKY_SUBTRACT = [(-(2.0**-25) * (1 + 2.0**-k), ONE) for k in range(1, 8)]
+STICKY_SUBTRACT += [(-(2.0**-26) * 171 / 128, 0x3C)]
+STICKY_BLOCK = 20
+
+
+def sticky_rank(job, rank, terms):
+    """Rank `rank` of A holds only 1, then token t's term, then -1, in block STICKY_BLOCK."""
+    first = lm.BLOCK_SIZE * STICKY_BLOCK
+    job.a[rank] = 0
+    job.a[rank, first] = bf16(1.0)
+    job.a[rank, first + 9] = bf16(-1.0)
+    job.activations[:, :, first:first + 10] = 0
+    job.activations[:, :, [first, first + 9]] = ONE
+    job.activation_scales[:, :, STICKY_BLOCK] = 127
+    for token, (value, code) in enumerate(terms):
+        job.a[rank, first + 1 + token] = bf16(value)
+        job.activations[:, token, first + 1 + token] = code
+
+
+def nan_b_job():
+    rng = np.random.default_rng(603)
+    job = random_job(rng, 1, 4)
+    rows = lm.TILES * np.arange(job.groups) + NAN_TILE
+
+    # block 3 at scale 10 keeps the products of the large A values near 2^20
+    job.a[2 * NAN_TILE, 96:104] = near_nan_bf16(rng)
+    job.activation_scales[0, :, 3] = 10
+
+    sticky_rank(job, 2 * NAN_TILE + 1, STICKY_ADD)
+
+    job.b[rows[0], 3] = 0x7FC1
+    job.b[rows[1], :8] = near_nan_bf16(rng)
+    job.b[rows[2], 5] = 0xFF80
+    job.b[rows[2], 9] = 0x0005
+    return job
+
+
+def nan_a_job():
+    rng = np.random.default_rng(604)
+    job = random_job(rng, 1, 1)
+    sticky_rank(job, 2 * NAN_TILE, STICKY_SUBTRACT)
+    job.a[2 * NAN_TILE + 1, 517] = 0x7FC1
+    job.activations[0, :, 517] = [MAX, MAX | 0x80, ONE, 0, 0x80, TINY, 0x5A, ONE | 0x80]
+    return job
+
+
 # tile cases with rows of their own
 
 PAIRS_LSB_EXP = -20
@@ -460,6 +524,90 @@ def window_rows():
     return weights, weight_scales, activations, activation_scales
 
 
+def term_rows(rng, targets, lsb_exp, weight_scale):
+    """Rows whose tokens each sum signed powers of two of the window, one block per term."""
+    rows = len(targets)
+    lanes = np.arange(lm.INPUTS) % lm.BLOCK_SIZE
+    weights = np.where(lanes == 0, 0x1, rng.choice([0x0, 0x8], (rows, lm.INPUTS))).astype(np.uint8)
+    weight_scales = np.full((rows, lm.BLOCKS), weight_scale, dtype=np.uint8)
+    activations = random_fp8(rng, (rows, lm.TOKENS, lm.INPUTS))
+    activations[:, :, lanes == 0] = 0
+    activation_scales = rng.integers(0, 255, (rows, lm.TOKENS, lm.BLOCKS)).astype(np.uint8)
+    for row, row_targets in enumerate(targets):
+        for token, terms in enumerate(row_targets):
+            for block, (sign, shift) in enumerate(terms):
+                activations[row, token, lm.BLOCK_SIZE * block] = 0x01 if sign > 0 else 0x81
+                activation_scales[row, token, block] = shift + 264 + lsb_exp - weight_scale
+    return weights, weight_scales, activations, activation_scales
+
+
+def scale_pairs(rng, low, high):
+    """Weight scales per block and activation scales per token and block with low <= ew + ea <= high."""
+    weight_scales = rng.integers(max(0, low - 254), min(254, high) + 1, lm.BLOCKS)
+    activation_scales = np.zeros((lm.TOKENS, lm.BLOCKS), dtype=np.int64)
+    for block, weight_scale in enumerate(weight_scales):
+        activation_scales[:, block] = rng.integers(max(0, low - weight_scale),
+                                                   min(254, high - weight_scale) + 1, lm.TOKENS)
+    return weight_scales, activation_scales
+
+
+ROUND_LSB_EXP = -100
+ROUND_WEIGHT_SCALE = 100
+
+
+def round_rows():
+    rng = np.random.default_rng(503)
+
+    # ties to even, ties to odd and ties plus one at every leading-one position
+    signs = [1, -1, 1, 1, -1, 1, -1, -1]
+    even = [[(signs[p % 8], p), (signs[p % 8], p - 8)] for p in range(8, 47)] + [[(-1, 47)]]
+    odd = [[(signs[p % 8], p), (signs[p % 8], p - 7), (signs[p % 8], p - 8)] for p in range(8, 47)]
+    odd += [[(1, 20), (-1, 0)]]
+    above = [[(signs[p % 8], p), (signs[p % 8], p - 8), (signs[p % 8], 0)] for p in range(9, 47)]
+    above += [[(1, 30), (1, 22), (-1, 0)], [(-1, 40), (-1, 32), (1, 0)]]
+    short = [[(signs[p], p), (signs[p], 0)] if p else [(1, 0)] for p in range(8)]
+    terms = even + odd + above + short
+    targets = [terms[row:row + lm.TOKENS] for row in range(0, len(terms), lm.TOKENS)]
+    weights, weight_scales, activations, activation_scales = term_rows(
+        rng, targets, ROUND_LSB_EXP, ROUND_WEIGHT_SCALE)
+
+    # activation scales above 264 + L, where the activation term of the shift is positive
+    rows = 2
+    random_weights = rng.integers(0, 16, (rows, lm.INPUTS)).astype(np.uint8)
+    random_weight_scales = rng.integers(0, 7, (rows, lm.BLOCKS)).astype(np.uint8)
+    random_weight_scales[1] = rng.integers(0, 11, lm.BLOCKS)
+    random_activations = random_fp8(rng, (rows, lm.TOKENS, lm.INPUTS))
+    random_activation_scales = rng.integers(164, 171, (rows, lm.TOKENS, lm.BLOCKS)).astype(np.uint8)
+    random_activation_scales[1] = rng.integers(150, 176, (lm.TOKENS, lm.BLOCKS))
+    return (np.concatenate([weights, random_weights]),
+            np.concatenate([weight_scales, random_weight_scales]),
+            np.concatenate([activations, random_activations]),
+            np.concatenate([activation_scales, random_activation_scales]))
+
+
+HIGH_LSB_EXP = 255
+
+
+def high_rows():
+    rng = np.random.default_rng(504)
+
+    # scale sums for shifts n = ew + ea - 519 just beyond -256, near -11, near -519,
+    # across -256 and anywhere
+    sums = [(236, 262), (489, 508), (0, 30), (255, 290), (0, 508)]
+    rows = len(sums)
+    weights = rng.integers(0, 16, (rows, lm.INPUTS)).astype(np.uint8)
+    weight_scales = np.zeros((rows, lm.BLOCKS), dtype=np.uint8)
+    activations = random_fp8(rng, (rows, lm.TOKENS, lm.INPUTS))
+    activation_scales = np.zeros((rows, lm.TOKENS, lm.BLOCKS), dtype=np.uint8)
+    for row, (low, high) in enumerate(sums):
+        weight_scales[row], activation_scales[row] = scale_pairs(rng, low, high)
+
+    # tokens 0 to 3 have no negative product, so a block shifted out leaves +0
+    weights &= 0x7
+    activations[:, :4] &= 0x7F
+    return weights, weight_scales, activations, activation_scales
+
+
 # writers
 
 def write(path, lines):
@@ -507,6 +655,10 @@ def tile_cases():
         "tile_window": lambda: lm.tile_rows_stream(*window_rows(), WINDOW_LSB_EXP),
         "tile_fp": lambda: (lm.tile_stream(adapter_fp_job(), FP_TILE)
                             + lm.tile_stream(adapter_specials_job(), FP_TILE)),
+        "tile_fp_nan": lambda: (lm.tile_stream(nan_b_job(), NAN_TILE)
+                                + lm.tile_stream(nan_a_job(), NAN_TILE)),
+        "tile_round": lambda: lm.tile_rows_stream(*round_rows(), ROUND_LSB_EXP),
+        "tile_high": lambda: lm.tile_rows_stream(*high_rows(), HIGH_LSB_EXP),
     }
 
 
