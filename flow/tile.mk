@@ -10,7 +10,7 @@ TILE_KIT := flow/asap7.tcl flow/tile_settings.tcl $(TILE_SDC_FILES)
 TILE_ENV := BUILD=$(TILE) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=
 
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile report-tile views-tile \
-  eqcheck-tile check-floorplan-tile early-tile picture-tile cts-tile route-tile finish-tile \
+  equivalence-tile check-floorplan-tile early-tile picture-tile cts-tile route-tile finish-tile \
   signoff-tile
 
 synth-tile: $(TILE)/synth.v
@@ -19,7 +19,7 @@ pdn-tile: $(TILE)/pdn.odb
 place-tile: $(TILE)/place.odb $(TILE)/reports/place_summary.txt
 report-tile: $(TILE)/reports/place_summary.txt
 views-tile: $(TILE)/views/lra_tile_SS.lib $(TILE)/views/lra_tile_TT.lib $(TILE)/views/lra_tile_FF.lib
-eqcheck-tile: $(TILE)/equivalence.pass
+equivalence-tile: $(TILE)/equivalence.pass
 picture-tile: $(TILE)/place.png
 cts-tile: $(TILE)/cts.odb
 route-tile: $(TILE)/route.odb
