@@ -68,7 +68,7 @@ test: model-check
 	@status=0; \
 	for level in lra_tile lra_unit; do \
 	  if [ -e tb/$${level}_tb.sv ]; then \
-	    signoff run signoff/$$level.toml --only lock,design,bench || status=1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || status=1; \
 	  else \
 	    echo "$$level: no bench yet"; \
 	  fi; \
