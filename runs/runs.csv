@@ -3,3 +3,4 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 00:58,lra_tile,cts,0.037,0.000,0.015,,,6739.0,68.3,32-sink clusters of 25 um with LVT buffers up to x24: 403 buffers and 178 to 195 ps insertion
 2026-12-25 01:01,lra_tile,final,0.036,0.000,0.0135,0,0,6739.0,69.5,routed with the hold round on extracted wires; fill and GDS; timing extracted in the flow
 2026-12-25 01:12,lra_tile,signoff,0.046,0.000,0.0136,0,0,6739.0,69.5,every check of the layout passes; FAIL only on stale pending rows; mutants 83% and record open
+2026-12-25 02:05,lra_tile,signoff,0.046,0.000,0.0136,0,0,6739.0,69.5,SIGNOFF PASS with --record; mutants 29 of 30
