@@ -119,7 +119,7 @@ module lra_unit_drain (
   assign res_valid = valid && core_rst_n;
   assign res_data = data;
   assign res_last = last;
-  assign pop = res_valid && res_ready;
+  assign pop = valid && res_ready;
   assign job_done = pop && last;
 
   always @(posedge clk) begin

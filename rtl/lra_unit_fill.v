@@ -24,8 +24,10 @@ module lra_unit_fill (
   wire good;
   wire push;
 
+  // The reset port gates only the port. Whenever it is low the synchronized
+  // reset is low as well and clears this logic, so the transfer leaves it out.
   assign fill_ready = ready && core_rst_n;
-  assign transfer = fill_valid && fill_ready;
+  assign transfer = fill_valid && ready;
   assign good = fill_kind < 3'd5;
   assign push = transfer && good;
 
