@@ -314,7 +314,10 @@ Prologue
 Slot *G*
    The 128 weight beats of group *G*, with side beats placed one after each
    weight beat of odd number (weight beats 1, 3, 5 and so on, counted from
-   0 within the slot) until the side beats of the slot are used up. The side
+   0 within the slot) until the side beats of the slot are used up. With
+   the adapter off they are placed one after every fourth weight beat
+   instead (weight beats 3, 7, 11 and so on), because the weight-scale
+   beats then come in a row and each needs eight write cycles. The side
    beats of slot *G*, in this order:
 
    1. when *g* − 1 is a multiple of 4, *g* ≥ 1 and *s* + 1 < S: the

@@ -393,12 +393,15 @@ def job_fill(job):
         for chunk in range(CHUNKS):
             beats += step_beats(job, chunk)
 
+    # With the adapter off the weight-scale beats of a slot follow one another.
+    # They go after every fourth weight beat, because each takes eight write cycles.
+    spacing = 2 if job.adapter else 4
     for set_index in range(job.sets):
         for group in range(job.groups):
             side = slot_side_beats(job, set_index, group)
             for index, beat in enumerate(weight_beats(job, group)):
                 beats.append(beat)
-                if index % 2 == 1 and side:
+                if index % spacing == spacing - 1 and side:
                     beats.append(side.pop(0))
             assert not side
 

@@ -398,13 +398,14 @@ def test_beat_order_counts():
                 # never two side beats in a row, and no weight beat before the set's activations
                 prologue = 8 + lm.BLOCKS * job.tokens + (1024 if adapter else 0)
                 assert lm.WEIGHTS not in kinds[:prologue]
+                spacing = 2 if adapter else 4
                 weights_seen = 0
                 for index in range(prologue, len(kinds)):
                     if kinds[index] == lm.WEIGHTS:
                         weights_seen += 1
                         continue
                     in_tail = weights_seen % 128 == 0 and kinds[index - 1] != lm.WEIGHTS
-                    assert in_tail or (kinds[index - 1] == lm.WEIGHTS and weights_seen % 2 == 0)
+                    assert in_tail or (kinds[index - 1] == lm.WEIGHTS and weights_seen % spacing == 0)
 
                 for s in range(1, sets):
                     first_weight = [i for i, kind in enumerate(kinds) if kind == lm.WEIGHTS][128 * groups * s]

@@ -64,10 +64,9 @@ wires of a 637 um die need.
 
 ## Known limitations
 
-- With the adapter off, the eight weight-scale beats of a slot arrive four
-  cycles apart and each needs eight write cycles, so batch throughput drops
-  to about 251.7 products per cycle. The job beat order needs a change for
-  that case.
+- The bench measures throughput only with the adapter on. With it off,
+  a scratch run of the same workload gave 256.59 products per cycle; no
+  committed run repeats it.
 - `lra_unit` does not support tiles built with fewer than 32 lanes.
 - The results of two tile mutants are not caught: one delays the adapter
   lane's step issue, the other is a clock-gate enable of a register that is
