@@ -1,11 +1,15 @@
 CHECKS := $(BUILD)/checks
 CHECK_SIMULATOR := tools/checks/simulate
+CHECK_TIMER := tools/checks/timer
+CHECK_ACTIVITY := tools/checks/activity
 
 .PHONY: checks check-reset-tile check-reset-unit check-reset-tile-netlist check-reset-unit-netlist \
-  check-scan-tile check-scan-unit check-slvt-tile check-slvt-unit
+  check-scan-tile check-scan-unit check-slvt-tile check-slvt-unit \
+  check-flat-timing check-flat-timing-tile check-clock-flat check-clock-tile check-idle-power
 
 checks: check-reset-tile check-reset-unit check-reset-tile-netlist check-reset-unit-netlist \
-  check-scan-tile check-scan-unit check-slvt-tile check-slvt-unit
+  check-scan-tile check-scan-unit check-slvt-tile check-slvt-unit \
+  check-flat-timing check-clock-flat check-idle-power
 
 # four-state reset runs on the RTL
 check-reset-tile:
@@ -49,3 +53,51 @@ check-slvt-tile: $(TILE)/$(CHECK_STAGE).odb
 check-slvt-unit: $(UNIT)/$(CHECK_STAGE).odb $(TILE)/$(CHECK_STAGE).odb
 	scripts/slvt_share -limit $(SLVT_LIMIT) -macro 'fakeram*' $(UNIT)/$(CHECK_STAGE).def \
 	  lra_tile=$(TILE)/$(CHECK_STAGE).def
+
+# Flat timing across the hierarchy: the top's final netlist with every tile
+# instance as the tile's own, each with its extracted parasitics.
+FLAT_UNIT_NETLIST ?= $(UNIT)/final.v
+FLAT_UNIT_SPEF ?= $(UNIT)/final.spef
+FLAT_TILE_NETLIST ?= $(TILE)/final.v
+FLAT_TILE_SPEF ?= $(TILE)/final.spef
+FLAT_UNIT := -top lra_unit -netlist $(FLAT_UNIT_NETLIST) -spef $(FLAT_UNIT_SPEF) \
+  -block lra_tile $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(addprefix -macro_lib ,$(UNIT_SRAM_LIBS))
+FLAT_TILE := -top lra_tile -netlist $(FLAT_TILE_NETLIST) -spef $(FLAT_TILE_SPEF)
+
+check-flat-timing:
+	scripts/flat_timing $(FLAT_UNIT) -mode func=sdc/lra_unit_func.sdc -mode shift=sdc/lra_unit_shift.sdc \
+	  -work $(CHECKS)/flat_timing_unit -timer $(CHECK_TIMER)
+
+check-flat-timing-tile:
+	scripts/flat_timing $(FLAT_TILE) -mode func=sdc/lra_tile_func.sdc -mode shift=sdc/lra_tile_shift.sdc \
+	  -work $(CHECKS)/flat_timing_tile -timer $(CHECK_TIMER)
+
+# Clock insertion and skew over the registers of both levels at SS, TT and
+# FF, and the stream outputs timed from the clock port.
+CLOCK_INSERTION_LIMIT := 595
+CLOCK_SKEW_LIMIT := 100
+SETUP_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\).*/\1/p' sdc/lra_unit_common.sdc)
+CLOCK_LIMITS := -clock core_clk -insertion $(CLOCK_INSERTION_LIMIT) -skew $(CLOCK_SKEW_LIMIT) \
+  -uncertainty $(SETUP_UNCERTAINTY)
+
+check-clock-flat:
+	scripts/clock_flat $(FLAT_UNIT) -sdc sdc/lra_unit_func.sdc $(CLOCK_LIMITS) \
+	  -output 'result=555=res_valid,res_last,res_data[*]' -output 'fill=500=fill_ready' \
+	  -work $(CHECKS)/clock_unit -timer $(CHECK_TIMER)
+
+# the tile alone, its outputs at the 60% of the period that the top takes
+check-clock-tile:
+	scripts/clock_flat $(FLAT_TILE) -sdc sdc/lra_tile_func.sdc $(CLOCK_LIMITS) \
+	  -output 'out=666.6=out_*' -work $(CHECKS)/clock_tile -timer $(CHECK_TIMER)
+
+# Idle standard-cell power against full load at TT. The idle window is the
+# testbench's last 200 core cycles, which follow the job with the clock
+# running.
+IDLE_LIMIT := 15
+IDLE_WINDOW_NS := 222
+
+check-idle-power:
+	scripts/idle_power $(FLAT_UNIT) -sdc sdc/lra_unit_func.sdc \
+	  -bench tb/lra_unit_tb.sv -bench_top lra_unit_tb -instance dut -plusarg +test=workload -plusarg +case=workload \
+	  -rtl rtl -macros rtl/macros -idle_ns $(IDLE_WINDOW_NS) -limit $(IDLE_LIMIT) \
+	  -work $(CHECKS)/idle_power -simulator $(CHECK_ACTIVITY) -timer $(CHECK_TIMER)

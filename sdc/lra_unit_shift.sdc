@@ -1,4 +1,5 @@
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+set core_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # scan shift at 100 MHz with every clock gate held open
