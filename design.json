@@ -59,7 +59,8 @@
       "+test=ring_reset +case=reset",
       "+test=both_reset +case=reset",
       "+test=ring +case=small",
-      "+test=gaps +case=single +seed=2"
+      "+test=gaps +case=single +seed=2",
+      "+test=long +case=long"
     ]
   },
   "spec": "doc/specification.rst",

@@ -127,10 +127,11 @@ normal BF16 values.
      - single-token, adapter on, S = 2, R = 3
      - random data, with random values in the unused scale bytes
    * - extremes
-     - seven batch jobs with the adapter off, S = 1, R = 1 or 2
+     - eight batch jobs with the adapter off, S = 1, R = 1 or 2
      - table below
    * - adapter_fp
-     - two batch jobs with the adapter on, S = 2, R = 2, LSB_EXP = −40
+     - four batch jobs with the adapter on, S = 2, R = 2, LSB_EXP = −40
+       in the first three and 255 in the last
      - see Adapter corner cases
    * - pressure
      - batch, adapter on, S = 2, R = 5
@@ -138,6 +139,9 @@ normal BF16 values.
    * - reset
      - batch, adapter on, S = 1, R = 4
      - random data
+   * - long
+     - batch, adapter on, S = 2, R = 130
+     - random data, with a hint of 256 cycles per row group
 
 .. list-table:: Jobs of the case extremes
    :header-rows: 1
@@ -181,6 +185,13 @@ normal BF16 values.
      - 255
      - The same with shifts of −11 and −519: results are signed infinities
        or +0, and a negative sum shifted out entirely (−1) gives −infinity.
+   * - 7
+     - 255
+     - Activation scales of 118 to 136 and weight scales that put *ew* + *ea*
+       in 236 to 262 (shifts of −257 to −283) for rows 0 to 11 and in 250
+       to 290 for rows 12 to 15, which cross −256. Weights are positive or
+       zero and so are the activations of tokens 0 to 3, whose results are
+       all +0. Tokens 4 to 7 give −infinity.
 
 Adapter corner cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -209,6 +220,25 @@ directions through rank 11, and rows 5, 6, 7, 10 and 13 hold a NaN, a
 subnormal, +infinity, −0 and −infinity in B. The second job places
 infinite and NaN values in A, so every result is NaN and the values show
 only in the tile case tile_fp.
+
+The third job checks the normalization after cancellation. Every rank
+sums three terms in blocks 20, 21 and 22: *p*\ :sub:`1` = 1,
+*p*\ :sub:`2` and *p*\ :sub:`3` = −1. The activation of block 21 is 1.0
+at a block scale of 126 − 8\ *s* − *t*, so it is 2^−\ *j* with *j* = 1 +
+8\ *s* + *t*. Even ranks take *p*\ :sub:`2` = 2^−\ *j* and odd ranks
+−2^−(8 + *j*), so the last add leaves u = ±2^−\ *k* with its leading
+one *k* places below the larger operand, for *k* = 1 to 24 in each tile.
+Only 1 − 2^−24, from an odd rank, reaches *k* = 24, where the operands'
+exponents differ by one. The weights are zero, and row *y* has a single B
+value of 2^−10 in rank *y*, so each result is B × u exactly.
+
+The fourth job has LSB_EXP = 255 and positive A values. Its scales put
+*ew* + *ea* in 236 to 262 for every row, and its weights and the
+activations of tokens 0 to 3 are positive or zero, as in job 7 of
+extremes, so that the blocks shift out.
+Each B value is chosen from the median u of its rank so that the products
+B × u of tokens 0 to 3 lie between 2^−1 and 2^11, which gives window
+shifts of −257 to −272, and those results are +0.
 
 Tile cases
 ----------
@@ -250,7 +280,7 @@ Tile cases
    * - tile_fp
      - 2
      - −40
-     - Both jobs of adapter_fp in sequence, 8 rows and 32 ax beats.
+     - The first two jobs of adapter_fp in sequence, 8 rows and 32 ax beats.
    * - tile_fp_nan
      - 7
      - −20

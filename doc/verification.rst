@@ -131,14 +131,17 @@ cycles, or when simulated time reaches 5 ms.
      - R8, R11
    * - extremes
      - ``+test=extremes +case=extremes``
-     - Seven batch jobs: maximum products of both signs in every lane, NaN
+     - Eight batch jobs: maximum products of both signs in every lane, NaN
        activations and scales, accumulator saturation, BF16 overflow and
-       flush to zero, LSB_EXP at −256 and +255.
+       flush to zero, LSB_EXP at −256 and +255, and block shifts of −257 to
+       −283, which must leave nothing in the window.
      - R1; specification, Arithmetic
    * - adapter_fp
      - ``+test=adapter_fp +case=adapter_fp``
      - Adapter values that reach FP32 overflow, flush to zero, infinity,
-       NaN, infinity minus infinity and saturation of B·u.
+       NaN, infinity minus infinity and saturation of B·u. FP32 sums that
+       cancel to a leading one at each of the 24 positions below the top in
+       every tile, and B·u terms with window shifts of −257 to −272.
      - specification, Adapter
    * - pressure
      - ``+test=pressure +case=pressure +seed=1``
@@ -197,6 +200,12 @@ cycles, or when simulated time reaches 5 ms.
      - Single-token case with a random ``res_ready`` (half of the cycles)
        and pauses of 1 to 4 cycles after one fill beat in 4.
      - R8; valid and ready rule
+   * - long
+     - ``+test=long +case=long``
+     - One batch job of two sets of 130 row groups with the adapter on,
+       so that row groups 128 and 129 of set 0 carry no A·x step. Row groups
+       inside a set must leave at most 256 cycles apart, as in single.
+     - R2, R7; specification, Adapter program
 
 The throughput figure counts the products of every row group of the
 workload, 8 tiles × 32 blocks × 32 elements × 8 tokens = 65,536 for each
@@ -297,3 +306,19 @@ The scan shift through every chain and the four-state reset simulation are
 separate scripts. Both benches assume 32 lanes. With fewer, the tile bench
 holds each beat for 32/LANES cycles once its LANES constant is changed,
 and the unit bench scales the single-token spacing by the same constant.
+
+Some changes to the design show only in timing that the specification
+leaves free, or in power, and no run of the unit bench can catch them:
+
+* A credit count for a tile that stops at two instead of zero behaves as
+  a queue of six words. The lane still keeps up, and the workload gives
+  the same products_per_cycle.
+* The root clock gates must pass at least one edge after the core reset
+  is released, so that each tile's own reset register sees the release.
+  Later edges of the four-cycle stretch only load idle values, and a
+  stretch of two cycles gives the same results.
+* The adapter lane's clock gate is held open while a sum is in the second
+  stage of the FP32 adder. Without that term a sum would be lost only when
+  an A·x multiply follows no other A·x multiply and is followed by five
+  cycles without any multiply, an interleaving of U words and steps that
+  none of the runs produce.

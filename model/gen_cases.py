@@ -185,9 +185,37 @@ def window_edge_job(seed, lsb_exp):
     return job
 
 
+FAR_LSB_EXP = 255
+
+
+def far_scales(rng, job, ranges):
+    """Weight scales for each row so that ew + ea of every token falls in the row's range."""
+    job.activation_scales[:] = rng.integers(118, 137, job.activation_scales.shape)
+    lowest = job.activation_scales.min(axis=(0, 1)).astype(np.int64)
+    highest = job.activation_scales.max(axis=(0, 1)).astype(np.int64)
+    for row, (low, high) in enumerate(ranges):
+        for block in range(lm.BLOCKS):
+            job.weight_scales[row, block] = rng.integers(low - lowest[block], high - highest[block] + 1)
+
+
+def far_shift_job():
+    rng = np.random.default_rng(308)
+    job = plain_job(rng, 2, FAR_LSB_EXP)
+
+    # shifts of -257 to -283 in most rows, and across -256 in the last four
+    ranges = [(236, 262)] * 12 + [(250, 290)] * 4
+    far_scales(rng, job, ranges)
+
+    # tokens 0 to 3 have no negative product, so every one of their results is +0
+    job.weights &= 0x7
+    job.activations[0, :4] &= 0x7F
+    return job
+
+
 def extremes_case():
     return [maximum_products_job(), nan_job(), saturation_job(), overflow_job(),
-            flush_job(), window_edge_job(306, -256), window_edge_job(307, 255)]
+            flush_job(), window_edge_job(306, -256), window_edge_job(307, 255),
+            far_shift_job()]
 
 
 # adapter corner cases, built around the two ranks of one tile
@@ -335,8 +363,57 @@ def adapter_specials_job():
     return job
 
 
+# u = p1 + p2 + p3 with p1 = 1, p2 = +-2^-k and p3 = -1, in three blocks in input order
+
+CANCEL_BLOCKS = (20, 21, 22)
+CANCEL_LSB_EXP = -40
+
+
+def cancel_job():
+    rng = np.random.default_rng(403)
+    job = random_job(rng, 2, 2, lsb_exp=CANCEL_LSB_EXP)
+    job.weights[:] = 0
+    job.a[:] = 0
+    first, middle, last = (lm.BLOCK_SIZE * block for block in CANCEL_BLOCKS)
+    job.activations[:, :, [first, middle, last]] = ONE
+    job.activation_scales[:, :, [CANCEL_BLOCKS[0], CANCEL_BLOCKS[2]]] = 127
+
+    # the block scale gives x = 2^-j with j = 1 + 8s + t, so p2 is 2^-j in even ranks
+    # and -2^-(8 + j) in odd ranks: the last add cancels down to a leading one at
+    # every position from 1 to 24 below the top in every tile, 24 only from 1 - 2^-24
+    for set_index in range(2):
+        job.activation_scales[set_index, :, CANCEL_BLOCKS[1]] = 126 - 8 * set_index - np.arange(lm.TOKENS)
+    job.a[:, first] = bf16(1.0)
+    job.a[:, last] = bf16(-1.0)
+    job.a[0::2, middle] = bf16(1.0)
+    job.a[1::2, middle] = bf16(-(2.0**-8))
+
+    # row y resolves rank y alone, at 2^30 units of the window for u = 1
+    job.b[:] = 0
+    job.b[np.arange(lm.RANK), np.arange(lm.RANK)] = bf16(2.0**(30 + CANCEL_LSB_EXP))
+    return job
+
+
+def far_window_job():
+    rng = np.random.default_rng(404)
+    job = random_job(rng, 2, 2, lsb_exp=FAR_LSB_EXP)
+    far_scales(rng, job, [(236, 262)] * 16)
+    job.weights &= 0x7
+    job.a[:] = random_bf16(rng, job.a.shape, -5, -1) & 0x7FFF
+    job.activations[:, :4] &= 0x7F
+
+    # B puts the products B u of tokens 0 to 3 near 2^5, where the window shift is
+    # -257 to -272 and every term floors to +0
+    u = np.stack([lm.bf16_values(lm.set_u(job, set_index))[:, :4] for set_index in range(2)])
+    centre = np.log2(np.median(np.abs(u), axis=(0, 2)))
+    target = 5 + rng.integers(-4, 5, job.b.shape)
+    exponent = np.clip(np.round(target - centre[None, :]), -126, 127).astype(np.int64)
+    job.b[:] = ((exponent + 127) << 7) | rng.integers(0, 128, job.b.shape)
+    return job
+
+
 def adapter_fp_case():
-    return [adapter_fp_job(), adapter_specials_job()]
+    return [adapter_fp_job(), adapter_specials_job(), cancel_job(), far_window_job()]
 
 
 # NaN and near-NaN adapter factors in the tile's own ranks and rows
@@ -673,10 +750,11 @@ def unit_cases():
         "pressure": lambda: [random_job(np.random.default_rng(105), 2, 5)],
         "reset": lambda: [random_job(np.random.default_rng(106), 1, 4)],
         "workload": lambda: [random_job(np.random.default_rng(107), 3, 129)],
+        "long": lambda: [random_job(np.random.default_rng(108), 2, 130)],
     }
 
 
-HINTS = {"workload": [256]}
+HINTS = {"workload": [256], "long": [256]}
 
 
 def main():

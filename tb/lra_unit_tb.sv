@@ -890,7 +890,7 @@ module lra_unit_tb;
     case (test_name)
       "workload": run_workload();
       "small": run_small();
-      "single": run_single();
+      "single", "long": run_single();
       "extremes", "adapter_fp": run_all_jobs();
       "pressure": begin
         fill_mode = 2;
