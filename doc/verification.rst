@@ -322,3 +322,42 @@ leaves free, or in power, and no run of the unit bench can catch them:
   an A·x multiply follows no other A·x multiply and is followed by five
   cycles without any multiply, an interleaving of U words and steps that
   none of the runs produce.
+
+Known weaknesses
+----------------
+
+The mutant draws of the sign-off command leave these survivors. They are
+listed here, and none was removed by a change of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Why no run catches it
+   * - adapter credit update, bit 1 inverted (top, default draw)
+     - The count then stops at 2, so the tile queue acts as six words deep.
+       Nothing is over-issued and the workload keeps 256.58 products per
+       cycle.
+   * - reset stretch of the root clock gates shortened from four to two
+       cycles (top, default draw)
+     - The tile's reset register needs one edge after the release. The
+       later edges load idle values only.
+   * - lane clock-gate enable without its last adder stage (tile 1, default
+       draw)
+     - A sum is lost only when an A·x multiply follows no other and five
+       idle lane cycles follow it, which no run produces. The interface
+       leaves lane timing free.
+   * - adapter step-issue stall stuck on (tile, default draw)
+     - It delays the step issue only. The interface fixes no cycle for
+       ``ax_valid`` or ``out_valid``.
+   * - queue clock-gate hold term stuck at 0 (tile, default draw)
+     - It stops a data register loading during reset. The register is always
+       written before it is read.
+   * - seed 2 of the top: seven survivors, among them the reset-stretch load
+       value, a row-group counter bit that needs 2,048 or more row groups,
+       an off-by-one in a tile's B·u right shift, and a broadcast valid
+       stuck on
+     - The top's bench catches 25 of 30 of this draw, below the bar of 26.
+       The default draw, which sign-off uses, catches 28 of 30. The seed-2
+       survivors still want better tests.
