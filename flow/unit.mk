@@ -17,10 +17,12 @@ UNIT_TILE_VIEWS := $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_SS.lib
 # the settings that every layout session of the top reads
 UNIT_MACRO_LEFS := $(UNIT_SRAM_LEFS) $(TILE_VIEWS)/lra_tile.lef
 UNIT_ENV := BUILD=$(UNIT) SDC=$(UNIT_SDC) CORNER=SS MACRO_LEFS="$(UNIT_MACRO_LEFS)" \
-  MACRO_LIBS_SS="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_SS.lib"
+  MACRO_LIBS_SS="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_SS.lib" \
+  MACRO_LIBS_TT="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_TT.lib" \
+  MACRO_LIBS_FF="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_FF.lib"
 
 .PHONY: synth-unit floorplan-unit pdn-unit place-unit report-unit check-floorplan-unit \
-  early-unit picture-unit
+  early-unit picture-unit cts-unit route-unit finish-unit signoff-unit
 
 synth-unit: $(UNIT)/synth.v
 floorplan-unit: $(UNIT)/floorplan.odb
@@ -28,6 +30,9 @@ pdn-unit: $(UNIT)/pdn.odb
 place-unit: $(UNIT)/place.odb $(UNIT)/reports/place_summary.txt
 report-unit: $(UNIT)/reports/place_summary.txt
 picture-unit: $(UNIT)/unit_placed.png
+cts-unit: $(UNIT)/cts.odb
+route-unit: $(UNIT)/route.odb
+finish-unit: $(UNIT)/final.gds
 
 # synthesis, with the tile as a black box
 $(UNIT)/synth.sum: FORCE
@@ -80,3 +85,47 @@ early-unit: $(UNIT)/place.odb
 $(UNIT)/unit_placed.png: $(UNIT)/place.odb
 	DEF=$(UNIT)/place.def PICTURE=$@ MACRO_LEFS="$(UNIT_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(UNIT)/picture.log 2>&1
+
+# the stages after placement time setup at SS and hold at FF in one session
+UNIT_LATE_KIT := $(UNIT_KIT) $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_SS.lib $(TILE_VIEWS)/lra_tile_FF.lib
+
+# clock tree with the root gates and SRAM clock pins, then setup and hold repair
+$(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb
+	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl)
+
+$(UNIT)/cts.odb: $(UNIT)/cts.sum
+	$(UNIT_ENV) $(call layout,flow/unit_cts.tcl,$(UNIT)/cts.log)
+
+# global route with repair, detailed route on M2 to M7 and a hold round on the extracted wires
+$(UNIT)/route.sum: FORCE | $(UNIT)/cts.odb
+	$(call content_sum,$(UNIT)/cts.odb $(UNIT_LATE_KIT) flow/unit_route.tcl)
+
+$(UNIT)/route.odb: $(UNIT)/route.sum
+	$(UNIT_ENV) $(call layout,flow/unit_route.tcl,$(UNIT)/route.log)
+
+# fill, final database and DEF, extraction and the timing summary
+$(UNIT)/finish.sum: FORCE | $(UNIT)/route.odb
+	$(call content_sum,$(UNIT)/route.odb $(UNIT_LATE_KIT) flow/unit_finish.tcl)
+
+$(UNIT)/final.odb: $(UNIT)/finish.sum
+	$(UNIT_ENV) $(call layout,flow/unit_finish.tcl,$(UNIT)/finish.log)
+	@cat $(UNIT)/reports/final_summary.txt
+
+# GDS with the cells' layouts and the routed tile's own GDS in place of its
+# abstract. The tile's GDS is read, never rebuilt, from here. The SRAMs have
+# no layout in the kit and stay empty cells.
+TILE_GDS := $(TILE)/final.gds
+UNIT_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(UNIT)/gds.sum: FORCE | $(UNIT)/final.odb
+	$(call content_sum,$(UNIT)/final.def $(TILE_GDS) scripts/gds_merge.py,$(UNIT_CELL_GDS))
+
+$(UNIT)/final.gds: $(UNIT)/gds.sum
+	$(PYTHON) scripts/gds_merge.py --def $(UNIT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(UNIT_MACRO_LEFS) --gds $(UNIT_CELL_GDS) $(TILE_GDS) \
+	  --allow-empty 'fakeram*' --top lra_unit --out $@
+
+# Whole sign-off by default. ONLY=group,check runs a part into a folder of its own.
+signoff-unit: $(UNIT)/final.gds
+	signoff run signoff/lra_unit.toml -j $(THREADS) \
+	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/lra_unit.$(subst $(comma),-,$(ONLY)))

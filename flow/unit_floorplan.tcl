@@ -30,8 +30,10 @@ proc find_macro {wrapper} {
   return [lindex $found 0]
 }
 
+# The placer moves each macro onto the routing tracks, by less than a track,
+# so that the router can reach the SRAMs' M4 pins and the tiles' pins.
 proc place_at {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
 proc width_of {inst} {

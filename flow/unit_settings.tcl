@@ -43,3 +43,37 @@ if {[ord::get_db_block] ne "NULL"} {
     }]
   }
 }
+
+# clock tree and repair, with the cells barred in the one-corner set-up
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL*}
+set timing_corners {SS FF}
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_cluster_diameter 25
+set clock_max_skew 60
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# tile gates four rows above the core_clk pin, in the west-to-east order of their tiles
+set root_gate_rows 4
+set root_gate_pitch 2.16
+set root_gate_order {0 4 1 5 2 6 3 7}
+
+# Margins in ps. Hold into the SRAM pins needs about 50 ps at FF, which the
+# hold repair reaches through the SRAMs' 10% derate and this margin.
+set setup_margin 10
+set hold_margin 15
+set routed_setup_margin 5
+set routed_hold_margin 10
+
+# routing, signals up to M7 below the M8 and M9 supply straps
+# The global route keeps every track, because any derating left overflow at
+# the tiles' pin edges while the die as a whole used less than a fifth of
+# its tracks.
+set bottom_routing_layer M2
+set route_adjustment 0.0
+set route_setup_moves unbuffer,sizeup,swap,buffer,vt_swap,clone,split
+
+# fill, with no decap, which can break the spacing to routed wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

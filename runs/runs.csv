@@ -7,3 +7,7 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 00:58,lra_unit,place,-0.054,-0.123,0.031,0,,135112.0,56.9,views of a scratch tile run; all failing endpoints but one are scan_en and test_mode into the tiles
 2026-12-25 01:35,lra_unit,place,-0.035,-0.373,0.021,,,135112.0,56.5,views of the routed tile; every logic path met, 16 failing endpoints all scan_en and test_mode
 2026-12-25 02:00,lra_unit,place,0.068,0.000,0.0049,,,135112.0,56.8,scan_en and test_mode setup left to the shift mode in the flow constraints; raw reset kept off the fill and drain logic
+2026-12-25 01:50,lra_unit,route,-0.0835,-0.2755,-0.0163,659,,135112.0,59.5,stopped at global route: the electrical repair buffered 40276 nets against crosstalk over the tiles and the incremental route overflowed (GRT-0232)
+2026-12-25 02:02,lra_unit,route,0.0077,0.000,0.0150,134,,135112.0,56.9,stopped in detailed route: 2901 SRAM and tile pins off the routing tracks (DRT-0073); macros now snapped to tracks
+2026-12-25 02:24,lra_unit,final,0.0313,0.000,0.0161,0,0,135112.0,,first routed top: SRAMs on a shared leaf net put 14 registers 60 ps late; whole sign-off stopped for the next layout
+2026-12-25 02:50,lra_unit,final,0.0159,0.000,0.0159,0,0,135112.0,57.1,own leaf buffer for each SRAM; setup repaired once more on the routed wires; flat insertion 395.8 ps and skew 65.5 ps at SS

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import sys
 
 import klayout.db as db
@@ -11,6 +12,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--allow-empty", nargs="*", default=[], metavar="PATTERN",
+                        help="cells that may stay empty, such as macros without a layout")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -41,7 +44,8 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    missing = sorted(name for name in used if layout.cell(name).is_empty() and not name.startswith("VIA"))
+    missing = sorted(name for name in used if layout.cell(name).is_empty() and not name.startswith("VIA")
+                     and not any(fnmatch.fnmatch(name, pattern) for pattern in args.allow_empty))
     if missing:
         sys.exit(f"gds merge: no layout for {', '.join(missing[:10])}")
 

@@ -1,0 +1,150 @@
+source flow/unit_settings.tcl
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+
+# Repair needs setup at SS and hold at FF in one session, so both corners are
+# read here. The SRAMs' one typical view stands for both.
+define_corners {*}$timing_corners
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach corner $timing_corners {
+  foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+set_dont_use $dont_use_cells
+
+read_db $build/place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# root clock gates
+# The eight tile gates stand in a row just above the core_clk pin, west arm
+# gates to the west, so that every tile branch leaves the root at once.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set clock_box [$clock_pin getBBox]
+set root_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_y [expr {[[$block getCoreArea] yMin] + $root_gate_rows * $row_height}]
+set index 0
+set root_gates {}
+foreach tile $root_gate_order {
+  set gate [$block findInst u_tile_cg${tile}.u_icg]
+  set width [[$gate getMaster] getWidth]
+  set offset [expr {round(($index - 3.5) * [ord::microns_to_dbu $root_gate_pitch])}]
+  $gate setLocation [expr {$root_x + $offset - $width / 2}] $gate_y
+  lappend root_gates $gate
+  incr index
+}
+detailed_placement
+
+# Repair would size the gates and move them back beside their tiles.
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
+  set_dont_touch [$gate getName]
+}
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, ahead of
+# the registers that read them, so their clock pins leave the clock net here
+# and join the register tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+
+# Each SRAM gets a leaf buffer of its own beside the leaf buffer whose
+# registers lie nearest its clock pin, on the same parent net. Hung on the
+# leaf net itself, three SRAMs' long clock wires delayed that leaf's
+# registers by 60 ps.
+proc leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+foreach {pin net_name} $sram_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets [$block findNet $net_name]] {
+    foreach sink [$leaf getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      lassign [$sink getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $pin connect $parent
+  lassign [$leaf_buffer getLocation] x y
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [[$pin getInst] getName]/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock]
+  puts [format "sram clock: %s behind %s on %s, nearest register %.1f um away" [[$pin getInst] getName] \
+    [get_full_name $buffer] [$parent getName] [ord::dbu_to_microns $best_distance]]
+}
+detailed_placement
+
+# port budgets now count from the mean register arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner $timing_corners {
+  report_clock_latency -scenes $corner
+}
+
+# setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+foreach corner $timing_corners {
+  puts [format "%s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene $corner] \
+    [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+report_design_area
+
+write_db $build/cts.odb
+write_def $build/cts.def
