@@ -11,50 +11,55 @@ tile `lra_tile`, hardened once and placed eight times. The specification is
 in [doc/interface.rst](doc/interface.rst), and the floorplan, power grid and
 clock plan are in [doc/physical.rst](doc/physical.rst).
 
-![lra_unit placed](doc/lra_unit_placed.png)
+![lra_unit routed](doc/lra_unit_routed.png)
 
-The top partition after placement: eight tiles in two rows of four around
-the spine, the activation and weight macros in the north band of the central
-column, and the result, adapter and scale macros in the south band.
+The routed top partition: eight tiles in two rows of four around the spine,
+the activation and weight macros in the north band of the central column,
+and the result, adapter and scale macros in the south band, with the fill,
+result and clock pins on the south edge and the ring on the west edge.
 
 ## Status
 
 `lra_tile` is signed off: its whole sign-off run gives SIGNOFF PASS
 (record in [runs/2026-12-25-tile-signoff-pass.rst](runs/2026-12-25-tile-signoff-pass.rst)).
-`lra_unit` is placed and its logic passes its bench, mutants and coverage,
-but it has no clock tree, routing or GDS yet, so it is **not signed off**.
-The open items stand in [signoff/pending](signoff/pending) with their
-reasons. The RTL is not frozen yet.
+`lra_unit` is routed to GDS, and in its whole sign-off run every layout,
+timing, clock, electrical and deck check passes, but it is **not signed
+off**: equivalence and the RTL match fail on the tiles' scan inputs, the
+static drop is over the top's 2% share, and its own checks of the stream
+outputs and flat timing miss (record in
+[runs/2026-12-25-unit-signoff.rst](runs/2026-12-25-unit-signoff.rst)).
+Every open item stands in [signoff/pending](signoff/pending) with its
+figure and reason. The RTL is not frozen yet.
 
 ## Targets and results
 
-Figures are from the runs named, on commit a038bf8 for the RTL unless
-stated. SRAM timing rests on the typical-only fakeram views, so the top's
-timing figures are estimates.
+Figures are from the runs named, on the RTL of commit a038bf8 (unchanged in
+the layouts since). SRAM timing, power and drop rest on the typical-only
+fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, batch, S = 3, R = 129, adapter on | ≥ 8 products per lane and cycle | 8.018 (256.58 per cycle, 32 lanes) | sign-off bench and goals, `lra_unit`, RTL |
+| Throughput, batch, S = 3, R = 129, adapter on | ≥ 8 products per lane and cycle | 8.018 (256.58 per cycle, 32 lanes) | sign-off bench and goals, `lra_unit` |
 | Lanes per tile | 16 to 32 | 32 | RTL |
-| Results bit-exact against the model | every beat | all unit and tile runs pass | `make test` |
-| Tile setup, SS, func, with 5% OCV and 35 ps uncertainty | ≥ 0 | +46.4 ps | tile sign-off |
-| Tile setup, SS, shift | ≥ 0 | +3,685 ps | tile sign-off |
-| Tile hold, FF | ≥ 0 | +13.6 ps | tile sign-off |
-| Tile clock insertion, mean at SS | about 200 ps (plan) | 174 ps, skew 31 ps | tile sign-off |
-| Tile static IR drop | ≤ 1% (share of 3%) | 0.25% | tile sign-off |
-| Top setup, SS, placed (ideal clocks) | ≥ 0 | met, worst core_clk endpoint +67.7 ps | top placement with the routed tile's views |
-| Top hold, placed | ≥ 0 | +4.9 ps | top placement |
-| Global route overflow, top | 0 | 0 | top placement (first run) |
-| SLVT share | ≤ 25% | 0% at both levels | synthesis reads no SLVT; `make check-slvt-*` |
-| Clock insertion across tile boundaries | ≤ 595 ps | not measured (no top clock tree yet) | |
-| Clock skew across tile boundaries | ≤ 100 ps | not measured | |
-| Fill input delay 500 ps, result output delay 555 ps, ring 4 ns | met | constrained; timed only before the top's clock tree | |
-| Idle power against full load at TT | ≤ 15% | not measured | |
-| Static IR drop, top | ≤ 2% (share of 3%) | not measured | |
+| Results bit-exact against the model | every beat | all 12 unit and 11 tile runs pass | `make test` |
+| Setup at SS with 5% OCV, func | ≥ 0 | tile +46.4 ps, top +8.5 ps | whole sign-off of each level |
+| Setup at SS, shift | ≥ 0 | tile +3,685 ps, top +412 ps | whole sign-off of each level |
+| Hold at FF | ≥ 0 | tile +13.6 ps, top +15.6 ps | whole sign-off of each level |
+| Flat timing across the hierarchy, func | ≥ 0 | setup −5.4 ps at SS, hold −0.3 ps at FF (**miss**) | `make check-flat-timing` |
+| Clock insertion from core_clk, flat | ≤ 595 ps | 395.8 ps at SS | `make check-clock-flat` |
+| Clock skew, flat | ≤ 100 ps | 65.5 ps at SS | `make check-clock-flat` |
+| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | −137.6 ps and −157.6 ps at SS (**miss**); +46.2 and +59.2 ps at TT | `make check-clock-flat` |
+| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met | whole sign-off of `lra_unit` |
+| SLVT share | ≤ 25% | 0% of 280,592 cells | `make check-slvt-unit CHECK_STAGE=final` |
+| Idle standard-cell power against full load, TT | ≤ 15% | 11.8% (11.98 against 101.65 mW) | `make check-idle-power`, routed top of 02:24 |
+| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 2.41% VDD and 2.56% VSS (**miss**) | whole sign-off of each level |
+| Router and DRC violations | 0 | 0 at both levels | whole sign-off of each level |
 | Tile cells | about 24,000 | 20,699 synthesized, 27,189 placed | tile sign-off |
-| Top cells of its own | about 14,000 | 26,672 synthesized, 61,790 placed | top placement |
+| Top cells of its own | about 14,000 | 26,672 synthesized, 63,080 placed | top sign-off |
 | Line and branch coverage | ≥ 90% | tile 100% and 100%, top 100% and 99.5% | sign-off coverage |
-| Mutants caught | ≥ 85% and 70% (control) | tile 96.7% and 95%, top passes both bars | sign-off mutants |
+| Mutants caught | ≥ 85% and 70% (control) | tile 96.7% and 95%, top 93.3% and 95% | sign-off mutants, default draw |
+| Scan shift through every chain | every chain | 4 tile chains, 9 top chains | `make check-scan-unit CHECK_STAGE=final` |
+| No control output unknown after reset | four-state | pass on RTL and final netlists | `make check-reset-*` |
 
 The tile is smaller than planned at 32 lanes, the most the requirements
 accept, so the cell count cannot move closer to 24,000 by the lane count.
@@ -64,15 +69,13 @@ wires of a 637 um die need.
 
 ## Known limitations
 
-- The bench measures throughput only with the adapter on. With it off,
-  a scratch run of the same workload gave 256.59 products per cycle; no
-  committed run repeats it.
+- The stream output registers are clocked near the mean register arrival,
+  which sign-off's port-register check asks for, and their paths to the
+  south-edge pins take 320 to 390 ps, so counted from the clock port the
+  result and fill_ready outputs miss at SS.
+- The top's mutant draw at seed 2 catches 25 of 30, below the bar; the
+  survivors are listed in the test plan.
 - `lra_unit` does not support tiles built with fewer than 32 lanes.
-- The results of two tile mutants are not caught: one delays the adapter
-  lane's step issue, the other is a clock-gate enable of a register that is
-  always written before it is read. The interface fixes no cycle for either.
-- The flat checks of timing, clock insertion and skew across the hierarchy
-  and the idle-power check are not written yet.
 
 ## Build and test
 
