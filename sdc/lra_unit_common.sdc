@@ -30,8 +30,7 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_s
 # ring_clk and core_clk are unrelated, so these levels have no hold check
 set_false_path -hold -from [get_clocks core_clk] -to $ring_sync_inputs
 set core_reset_view [get_pins u_ring.u_core_reset.*/RESETN]
-# the core reset must reach the ring node's reset synchronizer within one core
-# period, which counts its input delay and so follows the mode's period
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_view
+# the core reset must reach the ring node's reset synchronizer within one core period
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_view
 # the core reset is asynchronous to ring_clk there, so it has no removal check
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_view

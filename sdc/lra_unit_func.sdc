@@ -1,5 +1,4 @@
-set core_period 1111
-create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name core_clk -period 1111 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # functional mode: scan and the clock-gate test enables are off

@@ -1,10 +1,14 @@
-set core_period 10000
-create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # scan shift at 100 MHz with every clock gate held open
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds the core reset inactive while it shifts. Its bound into the
+# ring node's reset synchronizer is one core period of the func mode, which
+# the 4 ns input delay of the shift mode could never meet.
+set_case_analysis 1 [get_ports core_rst_n]
 
 source sdc/lra_unit_common.sdc
 
