@@ -25,7 +25,13 @@ The scan shift simulation through every chain covers them. The static drop
 is worst next to the north-west corner of ``u_asc_ram`` in the column
 waist, with the supply fed at points 50 um apart on every M9 strap. The
 constraints changed while the run was under way, and the core reset's bound
-now follows the core period, which is 10 ns in shift.
+then followed the core period, which is 10 ns in shift and over the limit
+of 1.111 ns on any set_max_delay. One func period over the 4 ns input delay
+of the shift mode can never be met either, so the shift mode now holds
+``core_rst_n`` inactive, as the tester does while it shifts, and the bound
+is one core period again. An early sign-off of the top then passed all 23
+items of its sdc check, and a rerun of the slack check on the routed top
+with these constraints passed 48 of 48 items.
 
 .. list-table::
    :header-rows: 1
