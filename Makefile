@@ -75,6 +75,8 @@ test: model-check
 	done; \
 	exit $$status
 
+# The tile must pass its own run first, since the top's run checks it.
 signoff:
-	signoff run signoff/lra_tile.toml
-	signoff run signoff/lra_unit.toml
+	$(MAKE) finish-tile views-tile signoff-tile
+	$(MAKE) finish-unit signoff-unit
+	$(MAKE) checks CHECK_STAGE=final XCHECK_STAGE=final
