@@ -30,8 +30,13 @@ of 1.111 ns on any set_max_delay. One func period over the 4 ns input delay
 of the shift mode can never be met either, so the shift mode now holds
 ``core_rst_n`` inactive, as the tester does while it shifts, and the bound
 is one core period again. An early sign-off of the top then passed all 23
-items of its sdc check, and a rerun of the slack check on the routed top
-with these constraints passed 48 of 48 items.
+items of its sdc check. A rerun of the timing checks on the routed top with
+these constraints (``--only sdc,constrained,exceptions,slack,clocks``) passed
+every item but the pending row of sdc, which has left the list::
+
+   PASS  slack        48 of 48 items passed, 1251 s
+   FAIL  sdc          23 of 24 items passed, 1902 s
+           fail pending/*: nothing fails under the pending row lra_unit:sdc: remove the row
 
 .. list-table::
    :header-rows: 1

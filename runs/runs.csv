@@ -12,3 +12,4 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 02:24,lra_unit,final,0.0313,0.000,0.0161,0,0,135112.0,,first routed top: SRAMs on a shared leaf net put 14 registers 60 ps late; whole sign-off stopped for the next layout
 2026-12-25 02:50,lra_unit,final,0.0159,0.000,0.0159,0,0,135112.0,57.1,own leaf buffer for each SRAM; setup repaired once more on the routed wires; flat insertion 395.8 ps and skew 65.5 ps at SS
 2026-12-25 04:10,lra_unit,signoff,0.0085,0.000,0.0156,0,0,135112.0,57.1,every layout and timing check passes; FAIL on 18 stale pending rows; open: equiv and rtl (tile scan_in pins), ir 2.56%, sdc shift max_delay, record
+2026-12-25 04:50,lra_unit,signoff,0.0085,0.000,0.0156,0,0,135112.0,57.1,timing checks rerun with the shift mode holding core_rst_n: sdc, constrained, exceptions, slack and clocks pass
