@@ -94,7 +94,9 @@ Ports of lra_unit
      - in
      - both
      - Scan chain inputs. Chains 0 to 7 are on ``core_clk``, chain 8 is on
-       ``ring_clk``.
+       ``ring_clk``. Core chain k enters tile k and runs through the tile's
+       chains 0 to 3 in the RTL, and the top's own flops of the chain follow
+       in the layout.
    * - ``scan_out[8:0]``
      - out
      - both

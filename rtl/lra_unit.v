@@ -18,7 +18,7 @@ module lra_unit (
   input scan_en,
   input test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  // scan inputs are connected when the chains are stitched in the layout
+  // the ring chain's input is connected when the chains are stitched in the layout
   input [8:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output [8:0] scan_out
@@ -607,8 +607,10 @@ module lra_unit (
   assign tile_clock_enable = job_active || !rst_n || reset_stretch != 3'd0;
 
   // tiles
+  // Core chain k enters tile k and runs through its four chains in turn. The
+  // top's own flops of that chain follow the tile's last chain once they are
+  // stitched in the layout, so the tile's last scan output is left open here.
   /* verilator lint_off UNUSEDSIGNAL */
-  // tile scan outputs are connected when the chains are stitched in the layout
   wire [31:0] tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -648,7 +650,7 @@ module lra_unit (
     .out_data(out_data[127:0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[2:0], scan_in[0]}),
     .scan_out(tile_scan_out[3:0])
   );
 
@@ -688,7 +690,7 @@ module lra_unit (
     .out_data(out_data[255:128]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[6:4], scan_in[1]}),
     .scan_out(tile_scan_out[7:4])
   );
 
@@ -728,7 +730,7 @@ module lra_unit (
     .out_data(out_data[383:256]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[10:8], scan_in[2]}),
     .scan_out(tile_scan_out[11:8])
   );
 
@@ -768,7 +770,7 @@ module lra_unit (
     .out_data(out_data[511:384]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[14:12], scan_in[3]}),
     .scan_out(tile_scan_out[15:12])
   );
 
@@ -808,7 +810,7 @@ module lra_unit (
     .out_data(out_data[639:512]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[18:16], scan_in[4]}),
     .scan_out(tile_scan_out[19:16])
   );
 
@@ -848,7 +850,7 @@ module lra_unit (
     .out_data(out_data[767:640]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[22:20], scan_in[5]}),
     .scan_out(tile_scan_out[23:20])
   );
 
@@ -888,7 +890,7 @@ module lra_unit (
     .out_data(out_data[895:768]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[26:24], scan_in[6]}),
     .scan_out(tile_scan_out[27:24])
   );
 
@@ -928,7 +930,7 @@ module lra_unit (
     .out_data(out_data[1023:896]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(4'd0),
+    .scan_in({tile_scan_out[30:28], scan_in[7]}),
     .scan_out(tile_scan_out[31:28])
   );
 

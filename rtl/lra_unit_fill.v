@@ -68,8 +68,11 @@ module lra_unit_fill (
   assign pop = first_go || second_go;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
   assign first_from_second = first_go && count == 2'd2;
-  assign first_from_input = push && (count == 2'd0 || (first_go && count == 2'd1));
-  assign second_from_input = push && ((count == 2'd1 && !first_go) || (count == 2'd2 && pop));
+  // The data registers load on every transfer, good or not, so that the kind
+  // check stays off their enables. A beat of a bad kind is not counted, and
+  // the entry that it lands in is empty, so it is overwritten before use.
+  assign first_from_input = transfer && (count == 2'd0 || (first_go && count == 2'd1));
+  assign second_from_input = transfer && ((count == 2'd1 && !first_go) || (count == 2'd2 && pop));
 
   always @(posedge clk) begin
     if (!rst_n) begin
