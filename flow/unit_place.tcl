@@ -79,11 +79,9 @@ foreach inst $repeaters {
 source flow/scan_stitch.tcl
 
 # tile chains
-# A strip's chain climbs from the south edge, so it is laid out again as a
-# loop: up over every second element and back down over the others, which
-# puts both of its ends next to the scan pins. The tile with the chain's
-# number joins the loop after the element nearest its scan input, so that the
-# path into the tile stays short.
+# The RTL feeds tile k from scan_in[k] and chains its four chains. The top's
+# flops of the chain follow the tile's last chain, walked from the north end
+# of their strip down to scan_out[k] on the south edge.
 proc chain_elements {block index} {
   set elements {}
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -107,63 +105,44 @@ proc chain_elements {block index} {
   }
 }
 
-proc distance {inst x y} {
-  lassign [$inst getLocation] inst_x inst_y
-  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-}
-
 foreach chain [dict get $scan_chains core_clk] {
-  set up {}
-  set down {}
-  foreach {even odd} [chain_elements $block $chain] {
-    lappend up $even
-    if {$odd ne ""} {
-      set down [linsert $down 0 $odd]
-    }
-  }
-  set loop [concat $up $down]
-
   set tile [$block findInst u_tile$chain]
-  lassign [[$tile findITerm {scan_in[0]}] getAvgXY] found pin_x pin_y
-  set join 0
-  for {set index 1} {$index < [llength $loop]} {incr index} {
-    set flop [lindex $loop $index end]
-    if {[distance $flop $pin_x $pin_y] < [distance [lindex $loop $join end] $pin_x $pin_y]} {
-      set join $index
+  set tile_input [$tile findITerm {scan_in[0]}]
+  set net [$tile_input getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "tile chain: u_tile$chain/scan_in\[0\] is on [$net getName], not driven by scan_in\[$chain\]"
     }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
+  if {[[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+    error "tile chain: u_tile$chain/scan_in\[0\] is not driven by scan_in\[$chain\]"
+  }
+  set elements [lreverse [chain_elements $block $chain]]
 
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  for {set index 0} {$index < [llength $loop]} {incr index} {
-    foreach flop [lindex $loop $index] {
+  set tile_output [$tile findITerm {scan_out[3]}]
+  set net [$tile_output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "u_tile${chain}_scan_3"]
+    $tile_output connect $net
+  }
+  foreach element $elements {
+    foreach flop $element {
       set scan_input [$flop findITerm SI]
       $scan_input disconnect
       $scan_input connect $net
       set net [[$flop findITerm QN] getNet]
     }
-    if {$index != $join} {
-      continue
-    }
-    for {set part 0} {$part < 4} {incr part} {
-      set tile_input [$tile findITerm "scan_in\[$part\]"]
-      set old [$tile_input getNet]
-      if {$old ne "NULL"} {
-        $tile_input disconnect
-        remove_if_dead $old
-      }
-      $tile_input connect $net
-      set tile_output [$tile findITerm "scan_out\[$part\]"]
-      set net [$tile_output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "u_tile${chain}_scan_$part"]
-        $tile_output connect $net
-      }
-    }
   }
   set output [$block findBTerm "scan_out\[$chain\]"]
+  set old [$output getNet]
   $output disconnect
+  if {$old ne "NULL" && $old ne $net} {
+    remove_if_dead $old
+  }
   $output connect $net
-  puts "tile chain: chain $chain joins u_tile$chain after element [expr {$join + 1}] of [llength $loop]"
+  puts "tile chain: chain $chain runs through u_tile$chain and then [llength $elements] elements of the top"
 }
 
 # port buffers, electrical and setup repair
