@@ -450,7 +450,7 @@ Power grid
    * - M5
      - vertical straps outside the macros, VSS and VDD 0.072 um apart
      - 0.12 um
-     - 10.8 um
+     - 5.4 um
    * - M5 over each SRAM
      - vertical straps that pick up the SRAM's M4 supply bars
      - 0.12 um
@@ -458,7 +458,7 @@ Power grid
    * - M6
      - horizontal straps, 0.096 um apart, also over the SRAMs
      - 0.288 um
-     - 10.8 um
+     - 5.4 um
    * - M7
      - vertical straps, 0.64 um apart, over the whole core and the tiles
      - 0.544 um
@@ -488,6 +488,14 @@ stands for a bump pitch not yet fixed by the SoC, it drops 43 uA/um × 0.25
 ohm/um × (50 um)² / 8 = 3.4 mV. The M8 straps carry the current across, so
 the rest of the budget covers the stacks down to M7 and M6.
 
+The first routed top had M5 and M6 straps every 10.8 um and dropped 2.41% on
+VDD and 2.56% on VSS, worst in the dense logic of the column's waist beside
+u_asc_ram. On that layout, with the same power map and feed points, a tenth
+of the resistance on M8 and M9 took the drop to 2.05%, on the rails to
+1.75%, and on M5 to M7 with the vias from M2 up to 1.25%. Rebuilt there with
+M5 and M6 straps every 5.4 um, the grid dropped 1.47%, and with M7 at 5.4 um
+as well 1.37%, so the M5 and M6 pitch was halved and M7 kept.
+
 Placement
 ~~~~~~~~~
 
@@ -513,15 +521,55 @@ Scan
 The top has nine chains. The flip-flops of ``core_clk`` are cut into eight
 strips from west to east, and the strips go to chains 0, 4, 1, 5, 2, 6, 3
 and 7 in that order, so that each strip lies near the tile of its chain.
-Each chain is then laid out as a loop, up its strip over every second element
-and back down over the others, so that both of its ends are near the scan
-pins on the south edge. Tile *k* joins chain *k* after the element nearest
-its ``scan_in[0]``, and the chain runs through the tile's four chains in
-order before it goes on. Chain 8 holds the 84 flip-flops of ``ring_clk`` and
+The RTL feeds tile *k* from ``scan_in[k]`` and joins the tile's four chains
+in order, so the layout keeps those connections. The top's flip-flops of
+chain *k* follow the tile's ``scan_out[3]``, walked from the north end of
+their strip down to ``scan_out[k]`` on the south edge. Chain 8 holds the 84 flip-flops of ``ring_clk`` and
 starts and ends on the west edge. Each core chain holds 902 or 903 of the
 top's 7,213 flip-flops on ``core_clk`` (chain 7 holds 898) and the four chains
 of its tile. The two reset synchronizers are left out, since they reset
 asynchronously.
+
+Clock tree
+~~~~~~~~~~
+
+The eight root gates ``u_tile_cg0`` to ``u_tile_cg7`` are placed in one row
+four rows above the ``core_clk`` pin, in the west-to-east order of their
+tiles, and fixed, so that every tile branch leaves the root at once. The SRAM
+clock pins leave the clock net before the tree is built, because the builder
+would put them on a macro tree ahead of the registers that read them. Each
+then gets a leaf buffer of its own beside the leaf buffer whose registers lie
+nearest its pin, on the same parent net.
+
+The builder balances the tiles' pins against the top's registers by the
+clock-tree arcs of the tiles' views. It left the two middle tiles of the
+south row about 40 ps early, and from one placement to the next it put the
+top's registers about 30 ps earlier or later, which moved the flat skew
+between 75 and 104 ps. A balance step after the tree therefore puts a delay
+cell (BUFx4) ahead of every tile pin that is more than 15 ps earlier than
+the latest one, and ahead of the top's own branches of the trunk when the
+top's registers are more than 15 ps earlier than the latest tile's registers
+less 40 ps. The tile's insertion is taken as 150 ps from its pin, as the
+flat clock check of the routed top reads it.
+
+The top's registers stay about 40 ps ahead of the tiles' because of the
+result and ``fill_ready`` outputs. Design review S3 counts them from the edge
+at the ``core_clk`` port, 1,111 − 35 − 555 = 521 ps for the results, which
+leaves about 190 ps after a register clocked at 330 ps. The flow constraints
+time these outputs against an ideal clock at the port as well as against
+the mean register arrival, so that placement and repair keep the stream
+registers at their pins.
+
+Flat timing takes its port reference, the mean register arrival, over every
+register of the top and the tiles, where the top's view counts each tile by
+its pin. On the routed top that reference came about 100 ps later at SS and
+35 ps later at FF than in the view. Once the tree stands, the flow
+constraints therefore let the core inputs arrive 100 ps later than their
+budgets, so that the repair after the tree sees what flat timing sees. The
+stream and scan outputs are held 20 ps longer than their budgets ask, on
+top of the flow's hold margin. A longer hold left the repair unable to meet
+the stream outputs' budget from the clock port as well, because every
+delay cell that holds an output at FF adds about twice its delay at SS.
 
 Placement results
 ~~~~~~~~~~~~~~~~~

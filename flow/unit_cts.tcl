@@ -128,6 +128,113 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# trunk balance
+# The builder left the tiles' clock pins up to 45 ps apart and the top's
+# registers 30 ps earlier or later from one placement to the next, which
+# moved the flat skew from 75 to 104 ps. Delay cells at the early tile pins
+# and ahead of the top's own branches bring them to the latest tile.
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc tile_pins {} {
+  lmap tile [get_cells -filter "ref_name == lra_tile" *] {get_pins [get_full_name $tile]/core_clk}
+}
+
+proc top_mean {} {
+  set times {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeram* $cell] && $cell ne "lra_tile"} {
+      lappend times [arrival $pin]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# the loads of the trunk that lead to the top's registers and to no tile gate
+proc top_branches {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match u_tile_cg* [$inst getName]] || [[$inst getMaster] getName] eq "lra_tile"} {
+      continue
+    }
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {[reaches_tile_gate $output]} {
+        dict for {branch loads} [top_branches $output] {
+          dict lappend found $branch {*}$loads
+        }
+        continue
+      }
+    }
+    dict lappend found [$net getName] $iterm
+  }
+  return $found
+}
+
+proc reaches_tile_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match u_tile_cg* [$inst getName]]} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [reaches_tile_gate [[$inst getFirstOutput] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc delay_loads {iterms name} {
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set driver [[[lindex $iterms 0] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    set driver [lindex $iterms 0]
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $::trunk_delay_cell -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
+}
+
+# The targets stay those of the tree as built, since each delay cell takes
+# about 20 ps, more than the tolerance, and would otherwise raise them.
+set root_net [[$block findBTerm core_clk] getNet]
+set latest [tcl::mathfunc::max {*}[lmap pin [tile_pins] {arrival $pin}]]
+set target [expr {$latest + $tile_insertion - $top_lead}]
+for {set round 0} {$round < $trunk_balance_rounds} {incr round} {
+  set top [top_mean]
+  set moved 0
+  foreach pin [tile_pins] {
+    if {[arrival $pin] < $latest - $trunk_tolerance} {
+      set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm core_clk]
+      delay_loads [list $iterm] tile_clock_delay
+      incr moved
+    }
+  }
+  if {$top < $target - $trunk_tolerance} {
+    dict for {net iterms} [top_branches $root_net] {
+      delay_loads $iterms top_clock_delay
+      incr moved
+    }
+  }
+  puts [format "trunk balance %d: latest tile pin %.1f ps, top registers %.1f ps against %.1f ps, %d delay cells" \
+    $round $latest $top $target $moved]
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
 foreach corner $timing_corners {
   report_clock_latency -scenes $corner
 }

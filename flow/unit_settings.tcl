@@ -55,6 +55,16 @@ set clock_cluster_diameter 25
 set clock_max_skew 60
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
+# Trunk balance after the tree, in ps at SS: the tile's mean insertion from
+# its clock pin, as the flat clock check of the routed top reads it, and how
+# far the top's registers stay ahead of the tiles' registers for the stream
+# outputs' budget from the clock port.
+set tile_insertion 150
+set top_lead 40
+set trunk_tolerance 15
+set trunk_balance_rounds 4
+set trunk_delay_cell BUFx4_ASAP7_75t_L
+
 # tile gates four rows above the core_clk pin, in the west-to-east order of their tiles
 set root_gate_rows 4
 set root_gate_pitch 2.16

@@ -10,3 +10,30 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 # scan_en and test_mode are held at 0 in func and timed at 10 ns in shift, so
 # the flow repairs only their hold and leaves their setup to the shift mode
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# Flat timing takes the mean register arrival over every tile register as
+# the port reference, and so found it about 100 ps later at SS and 35 ps
+# later at FF than the top's view, where the tiles count by their pins. Once
+# the tree stands, the flow times the core inputs against the later
+# reference too, and it holds the stream and scan outputs 20 ps longer, as
+# an external hold time, on top of its own hold margin.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_input_delay {*}$core -max 600 $fill_inputs
+  set_input_delay {*}$core -max 655 [get_ports res_ready]
+  set_input_delay {*}$core -max 400 [get_ports core_rst_n]
+}
+set_output_delay {*}$core -min -20 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
+set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
+
+# Design review S3 counts the stream outputs from the edge at the core_clk
+# port, which is tighter than the budget from the mean register arrival. The
+# flow also times them against an ideal clock at the port. Before the tree the
+# launch is ideal too, so the outputs then carry the 340 ps that the tree
+# gives the top's registers. The reset port gates both handshakes and has its
+# budget from the mean arrival, so it is left out of this check.
+create_clock -name stream_port_clk -period 1111
+set_clock_uncertainty -setup 35 -from [get_clocks core_clk] -to [get_clocks stream_port_clk]
+set stream_latency [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 0 : 340}]
+set_output_delay -clock stream_port_clk -max [expr {555 + $stream_latency}] -add_delay [get_ports {res_valid res_last res_data[*]}]
+set_output_delay -clock stream_port_clk -max [expr {500 + $stream_latency}] -add_delay [get_ports fill_ready]
+set_false_path -from [get_ports core_rst_n] -to [get_clocks stream_port_clk]
