@@ -28,8 +28,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# A driver whose net has no load carries no parasitics, so only drivers
-# with loads count as unannotated.
+# A driver whose net has no load, or that has no net at all, carries no
+# parasitics, so only drivers with loads count as unannotated.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set dangling 0
@@ -38,7 +38,7 @@ foreach line [split $annotation \n] {
     continue
   }
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
     incr dangling
   } else {
     incr unannotated
