@@ -13,3 +13,10 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 02:50,lra_unit,final,0.0159,0.000,0.0159,0,0,135112.0,57.1,own leaf buffer for each SRAM; setup repaired once more on the routed wires; flat insertion 395.8 ps and skew 65.5 ps at SS
 2026-12-25 04:10,lra_unit,signoff,0.0085,0.000,0.0156,0,0,135112.0,57.1,every layout and timing check passes; FAIL on 18 stale pending rows; open: equiv and rtl (tile scan_in pins), ir 2.56%, sdc shift max_delay, record
 2026-12-25 04:50,lra_unit,signoff,0.0085,0.000,0.0156,0,0,135112.0,57.1,timing checks rerun with the shift mode holding core_rst_n: sdc, constrained, exceptions, slack and clocks pass
+2026-12-25 05:31,lra_unit,final,0.0327,0.000,0.0134,0,0,135112.0,57.0,tile chains joined in the RTL; M5 and M6 straps every 5.4 um; stream outputs timed from the clock port in the flow; flat S3 +32.6 ps and skew 75.1 ps; flat hold -16.7 ps at the result outputs; ir 1.29% VDD and 1.39% VSS
+2026-12-25 05:54,lra_unit,final,0.0825,0.000,0.0131,0,0,135112.0,56.8,a later hold line in the flow constraints ousted the port-clock budget of the stream outputs; top registers 30 ps earlier; flat skew 103.6 ps and S3 -115.2 ps
+2026-12-25 06:12,lra_unit,final,0.0335,0.000,0.0118,0,0,135112.0,57.0,trunk balance after the tree (two delay cells at the south-middle tiles); flat skew 73.0 ps and S3 +35.0 ps; the output hold margin had the wrong sign and relaxed hold (flat -19.6 ps)
+2026-12-25 06:22,lra_unit,final,-0.0169,-0.587,-0.0144,0,0,135112.0,57.0,outputs held 35 ps longer on top of the 15-ps hold margin: the flow could not meet both that and the port-clock budget of the stream outputs
+2026-12-25 06:31,lra_unit,final,0.0055,0.000,0.0078,0,0,135112.0,57.0,outputs held 20 ps longer: flat S3 +5.5 ps and skew 71.1 ps; flat setup -22.0 ps core_rst_n into the ring's core-reset synchronizer and hold -6.7 ps at res_last
+2026-12-25 06:40,lra_unit,cts,-0.0087,-0.377,-0.0365,,,135112.0,,stopped after the tree: core inputs timed 100 ps later already in synthesis and placement moved the top registers to 385 ps; hold at the outputs and the port-clock budget could not both be met
+2026-12-25 06:58,lra_unit,final,-0.0650,-0.087,0.0002,0,0,135112.0,57.0,inputs 100 ps later after the tree only; WNS and hold by the flow constraints (core_rst_n to res_valid at +100 ps); flat setup passes; flat hold -8.5 ps at res_data; S3 +1.5 ps; flat skew 72.7 ps
