@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -19,11 +21,14 @@ def main():
     args = parser.parse_args()
 
     # layer map and DEF options of the platform
+    # The reader looks for relative LEF paths beside the DEF, and takes a macro
+    # whose LEF it misses as a dummy without a size, which misplaces mirrored
+    # instances, so the paths are made absolute.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
     lefdef = options.lefdef_config
-    lefdef.lef_files = args.lef
+    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
     lefdef.read_lef_with_def = False
 
     layout = db.Layout()
@@ -34,6 +39,13 @@ def main():
 
     # The cells' drawn layouts replace the abstracts that the LEF gave.
     used = {layout.cell(index).name for index in top.called_cells()}
+    macros = set()
+    for path in args.lef:
+        with open(path) as lef:
+            macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+    dummies = sorted(name for name in used if name not in macros and not name.startswith("VIA"))
+    if dummies:
+        sys.exit(f"gds merge: no LEF macro for {', '.join(dummies[:10])}")
     cell_options = db.LoadLayoutOptions()
     cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in args.gds:
