@@ -109,9 +109,9 @@ reason = "asserted asynchronously and released through the ring node's reset syn
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
+from = ["ring_rst_n"]
 modes = ["shift"]
-reason = "the reset synchronizers stay off the scan chains, so the resets reach them alone in shift too"
+reason = "the reset synchronizers stay off the scan chains, so the ring reset reaches its synchronizer alone in shift too; the tester holds core_rst_n inactive while it shifts"
 
 [power]
 workload = "test=workload,case=workload"
