@@ -152,6 +152,9 @@ held against the specification as it then stood.
        clock-to-output, the reset gate and the output buffer.
      - serious
      - The clock plan allows about 200 ps in the tile and 250 ps in the top,
-       with the stream output registers clocked at 350 to 380 ps.
-     - not built yet; the flat clock-insertion check and the top's
-       port timing after the clock tree will cover it
+       with the stream output registers clocked at 350 to 380 ps. The
+       layout times the stream outputs from the port as well, which keeps
+       their registers at the pins and about 40 ps ahead of the tiles'
+       registers.
+     - The flat clock check times the outputs from the port at SS, TT and
+       FF (``make check-clock-flat``)

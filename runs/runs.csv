@@ -20,3 +20,4 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 06:31,lra_unit,final,0.0055,0.000,0.0078,0,0,135112.0,57.0,outputs held 20 ps longer: flat S3 +5.5 ps and skew 71.1 ps; flat setup -22.0 ps core_rst_n into the ring's core-reset synchronizer and hold -6.7 ps at res_last
 2026-12-25 06:40,lra_unit,cts,-0.0087,-0.377,-0.0365,,,135112.0,,stopped after the tree: core inputs timed 100 ps later already in synthesis and placement moved the top registers to 385 ps; hold at the outputs and the port-clock budget could not both be met
 2026-12-25 06:58,lra_unit,final,-0.0650,-0.087,0.0002,0,0,135112.0,57.0,inputs 100 ps later after the tree only; WNS and hold by the flow constraints (core_rst_n to res_valid at +100 ps); flat setup passes; flat hold -8.5 ps at res_data; S3 +1.5 ps; flat skew 72.7 ps
+2026-12-25 09:13,lra_unit,signoff,0.0576,0.000,0.0132,0,0,135112.0,56.8,SIGNOFF PASS with --record on the layout of 06:58; the run of 07:04 failed only crossings on a stale shift-mode reset entry

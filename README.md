@@ -16,46 +16,58 @@ clock plan are in [doc/physical.rst](doc/physical.rst).
 The routed top partition: eight tiles in two rows of four around the spine,
 the activation and weight macros in the north band of the central column,
 and the result, adapter and scale macros in the south band, with the fill,
-result and clock pins on the south edge and the ring on the west edge.
+result and clock pins on the south edge and the ring on the west edge. The
+picture is drawn from the routed DEF by `flow/picture.tcl`.
 
 ## Status
 
-`lra_tile` is signed off: its whole sign-off run gives SIGNOFF PASS
-(record in [runs/2026-12-25-tile-signoff-pass.rst](runs/2026-12-25-tile-signoff-pass.rst)).
-`lra_unit` is routed to GDS, and in its whole sign-off run every layout,
-timing, clock, electrical and deck check passes, but it is **not signed
-off**: equivalence and the RTL match fail on the tiles' scan inputs, the
-static drop is over the top's 2% share, and its own checks of the stream
-outputs and flat timing miss (record in
-[runs/2026-12-25-unit-signoff.rst](runs/2026-12-25-unit-signoff.rst)).
-Every open item stands in [signoff/pending](signoff/pending) with its
-figure and reason. The RTL is not frozen yet.
+Both levels are signed off. `lra_tile` gives SIGNOFF PASS in its whole
+sign-off run (record in
+[runs/2026-12-25-tile-signoff-pass.rst](runs/2026-12-25-tile-signoff-pass.rst)),
+and `lra_unit` gives SIGNOFF PASS in its whole run with `--record` (record
+in [runs/2026-12-25-unit-freeze.rst](runs/2026-12-25-unit-freeze.rst)).
+Of the project's own checks, flat timing is open: hold at FF misses by
+8.5 ps at 106 result outputs, which stands in
+[signoff/pending](signoff/pending) with its reason. Every other own check
+passes.
+
+**RTL freeze** is declared at commit bb78cd3. Later RTL changes need a
+reason from a report, a review or a failing test.
+
+| Level | Die | Core | Utilization |
+| --- | --- | --- | --- |
+| `lra_tile` | 119.34 × 59.67 um, 7,121.0 um² | 117.18 × 57.51 um, 6,739.0 um² | 69.5% (cells over the core, routed) |
+| `lra_unit` | 638.82 × 214.38 um, 136,950.2 um² | 636.66 × 212.22 um, 135,112.0 um² | 56.8% (cells, SRAMs and tiles over the core, routed) |
 
 ## Targets and results
 
-Figures are from the runs named, on the RTL of commit a038bf8 (unchanged in
-the layouts since). SRAM timing, power and drop rest on the typical-only
-fakeram views and are estimates.
+Figures are from the runs named, on the RTL of commit bb78cd3: the tile's
+whole sign-off of 02:05 and the top's layout of 06:58 with its whole
+sign-off and the project's checks (`make checks CHECK_STAGE=final
+XCHECK_STAGE=final`). SRAM timing, power and drop rest on the
+typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, batch, S = 3, R = 129, adapter on | ≥ 8 products per lane and cycle | 8.018 (256.58 per cycle, 32 lanes) | sign-off bench and goals, `lra_unit` |
 | Lanes per tile | 16 to 32 | 32 | RTL |
 | Results bit-exact against the model | every beat | all 12 unit and 11 tile runs pass | `make test` |
-| Setup at SS with 5% OCV, func | ≥ 0 | tile +46.4 ps, top +8.5 ps | whole sign-off of each level |
-| Setup at SS, shift | ≥ 0 | tile +3,685 ps, top +412 ps | whole sign-off of each level |
-| Hold at FF | ≥ 0 | tile +13.6 ps, top +15.6 ps | whole sign-off of each level |
-| Flat timing across the hierarchy, func | ≥ 0 | setup −5.4 ps at SS, hold −0.3 ps at FF (**miss**) | `make check-flat-timing` |
-| Clock insertion from core_clk, flat | ≤ 595 ps | 395.8 ps at SS | `make check-clock-flat` |
-| Clock skew, flat | ≤ 100 ps | 65.5 ps at SS | `make check-clock-flat` |
-| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | −137.6 ps and −157.6 ps at SS (**miss**); +46.2 and +59.2 ps at TT | `make check-clock-flat` |
-| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met | whole sign-off of `lra_unit` |
-| SLVT share | ≤ 25% | 0% of 280,592 cells | `make check-slvt-unit CHECK_STAGE=final` |
-| Idle standard-cell power against full load, TT | ≤ 15% | 11.8% (11.98 against 101.65 mW) | `make check-idle-power`, routed top of 02:24 |
-| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 2.41% VDD and 2.56% VSS (**miss**) | whole sign-off of each level |
+| Setup at SS with 5% OCV, func | ≥ 0 | tile +46.4 ps, top +57.6 ps | whole sign-off of each level |
+| Setup at SS, shift | ≥ 0 | tile +3,685 ps, top +521.5 ps | whole sign-off of each level |
+| Hold at FF | ≥ 0 | tile +13.6 ps, top +13.2 ps | whole sign-off of each level |
+| Flat setup across the hierarchy, func and shift | ≥ 0 | met at SS in both modes | `make check-flat-timing` |
+| Flat hold across the hierarchy, func and shift | ≥ 0 | −8.5 ps at FF at 106 result outputs (**miss**) | `make check-flat-timing` |
+| Clock insertion from core_clk, flat | ≤ 595 ps | 401.0 ps at SS | `make check-clock-flat` |
+| Clock skew, flat | ≤ 100 ps | 72.7 ps at SS | `make check-clock-flat` |
+| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | +1.5 ps and +30.7 ps at SS | `make check-clock-flat` |
+| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met; port registers within 12.4 ps of the mean | whole sign-off of `lra_unit` |
+| SLVT share | ≤ 25% | 0% of 275,353 cells | `make check-slvt-unit CHECK_STAGE=final` |
+| Idle standard-cell power against full load, TT | ≤ 15% | 12.1% (12.21 against 100.66 mW) | `make check-idle-power` |
+| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 1.29% VDD and 1.34% VSS | whole sign-off of each level |
 | Router and DRC violations | 0 | 0 at both levels | whole sign-off of each level |
+| Power at TT, workload | none | tile 6.55 mW, top 137.6 mW with the tiles | whole sign-off of each level |
 | Tile cells | about 24,000 | 20,699 synthesized, 27,189 placed | tile sign-off |
-| Top cells of its own | about 14,000 | 26,672 synthesized, 63,080 placed | top sign-off |
+| Top cells of its own | about 14,000 | 26,220 synthesized, 57,841 placed | top sign-off |
 | Line and branch coverage | ≥ 90% | tile 100% and 100%, top 100% and 99.5% | sign-off coverage |
 | Mutants caught | ≥ 85% and 70% (control) | tile 96.7% and 95%, top 93.3% and 95% | sign-off mutants, default draw |
 | Scan shift through every chain | every chain | 4 tile chains, 9 top chains | `make check-scan-unit CHECK_STAGE=final` |
@@ -69,21 +81,28 @@ wires of a 637 um die need.
 
 ## Known limitations
 
-- The stream output registers are clocked near the mean register arrival,
-  which sign-off's port-register check asks for, and their paths to the
-  south-edge pins take 320 to 390 ps, so counted from the clock port the
-  result and fill_ready outputs miss at SS.
+- Flat timing takes its port reference over every tile register, about
+  100 ps later at SS and 35 ps later at FF than the top's view does. The
+  result registers are clocked about 50 ps before that reference so that
+  the outputs meet design review S3 from the clock port, and their hold
+  then misses in flat timing by up to 8.5 ps at FF. Sign-off's hold at the
+  same outputs passes.
+- The stream outputs meet their budget from the clock port by only 1.5 ps
+  at SS.
 - The top's mutant draw at seed 2 catches 25 of 30, below the bar; the
   survivors are listed in the test plan.
 - `lra_unit` does not support tiles built with fewer than 32 lanes.
+- The route and finish scripts of the two levels repeat each other; they
+  are left apart so that the signed-off tile need not be rebuilt.
 
 ## Build and test
 
 The test command is `make test`. It runs the reference model's self-checks,
 `signoff lock`, and the sign-off checks `lock,design,bench` on both levels.
-CI (`.ci/run`) adds the mutants of both levels, the four-state reset check,
-the tile's flow through placement with the floorplan and scan check and the
-equivalence proof, and `signoff run --early` on both levels.
+CI (`.ci/run`) adds line and branch coverage and the mutants of both
+levels, the four-state reset check, the tile's flow through placement with
+the floorplan and scan check and the equivalence proof, and
+`signoff run --early` on both levels.
 
 | Command | What it does |
 | --- | --- |
@@ -92,7 +111,7 @@ equivalence proof, and `signoff run --early` on both levels.
 | `make place-tile`, `make place-unit` | synthesis, floorplan, power grid, scan and placement |
 | `make finish-tile` | the tile's clock tree, routing, fill and GDS |
 | `make views-tile` | the tile's LEF and SS, TT and FF Liberty for the top |
-| `make checks` | four-state reset, scan shift and SLVT share checks |
+| `make checks` | four-state reset, scan shift, SLVT share, flat timing, flat clock and idle power checks |
 | `make signoff` | the whole sign-off of both levels |
 
 Results go to `build/`, which may be a link to a cache folder. Each stage
