@@ -42,8 +42,9 @@ reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures are from the runs named, on the RTL of commit bb78cd3: the tile's
-whole sign-off of 02:05 and the top's layout of 06:58 with its whole
-sign-off and the project's checks (`make checks CHECK_STAGE=final
+whole sign-off of 02:05 and the top's layout of 06:58 (flow of commit
+5d4f747, GDS merge of 7451d5f) with its whole sign-off at commit f9590ea
+and the project's checks (`make checks CHECK_STAGE=final
 XCHECK_STAGE=final`). SRAM timing, power and drop rest on the
 typical-only fakeram views and are estimates.
 
