@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 2:1 die from the first synthesis at 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7100
+max = 7142

@@ -96,3 +96,9 @@ min = 8.0
 figure = "bench_lanes"
 min = 16
 max = 32
+
+# outline at RTL freeze: 3:1 die from the first synthesis at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 136540
+max = 137360
