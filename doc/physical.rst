@@ -496,6 +496,22 @@ of the resistance on M8 and M9 took the drop to 2.05%, on the rails to
 M5 and M6 straps every 5.4 um, the grid dropped 1.47%, and with M7 at 5.4 um
 as well 1.37%, so the M5 and M6 pitch was halved and M7 kept.
 
+Floorplan check
+~~~~~~~~~~~~~~~
+
+CI builds the top's floorplan and power grid on the abstract of its own
+placed tile, which has the routed tile's outline and pins, and runs the
+floorplan check on that power grid (``make check-floorplan-unit-ci``). The
+check covers the outline and utilization, the keep-outs and macro halos, the
+count of tiles and SRAMs, their orientations and places inside the core
+without overlaps, and it requires the pins of every tile to face the spine
+and those of every SRAM to face the middle of the column. It also checks the
+port sides, the width of each plain channel between neighbouring tiles of a
+row against the specification's limit, the signal layers against M7 and the
+straps against the layers of the table above. The scan chains are stitched
+after global placement, so they are checked only on the placed top
+(``make check-floorplan-unit``).
+
 Placement
 ~~~~~~~~~
 

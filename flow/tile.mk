@@ -103,6 +103,15 @@ $(TILE)/views.sum: FORCE | $(TILE)/final.odb
 $(TILE)/views/lra_tile_%.lib: $(TILE)/views.sum
 	$(TILE_ENV) CORNER=$* STAGE=final $(call layout,flow/tile_views.tcl,$(TILE)/views_$*.log)
 
+# abstract of the placed tile, for the top's floorplan check in CI
+TILE_PLACE_VIEWS := $(TILE)/place_views
+
+$(TILE)/place_views.sum: FORCE | $(TILE)/place.odb
+	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_place_views.tcl)
+
+$(TILE_PLACE_VIEWS)/lra_tile.lef: $(TILE)/place_views.sum
+	$(TILE_ENV) CORNER=SS $(call layout,flow/tile_place_views.tcl,$(TILE)/place_views.log)
+
 # Whole sign-off by default. ONLY=group,check runs a part into a folder of its own.
 signoff-tile: $(TILE)/final.gds
 	signoff run signoff/lra_tile.toml -j $(THREADS) \

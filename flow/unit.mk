@@ -22,7 +22,7 @@ UNIT_ENV := BUILD=$(UNIT) SDC=$(UNIT_SDC) CORNER=SS MACRO_LEFS="$(UNIT_MACRO_LEF
   MACRO_LIBS_FF="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_FF.lib"
 
 .PHONY: synth-unit floorplan-unit pdn-unit place-unit report-unit check-floorplan-unit \
-  early-unit picture-unit cts-unit route-unit finish-unit signoff-unit
+  check-floorplan-unit-ci early-unit picture-unit cts-unit route-unit finish-unit signoff-unit
 
 synth-unit: $(UNIT)/synth.v
 floorplan-unit: $(UNIT)/floorplan.odb
@@ -74,10 +74,40 @@ $(UNIT)/reports/place_summary.txt: $(UNIT)/report.sum
 	$(UNIT_ENV) STAGE=place $(call layout,flow/unit_report.tcl,$(UNIT)/report.log)
 	@cat $@
 
-# floorplan and scan targets of the placed top
+# floorplan and scan targets of the placed top, with the macro counts,
+# channel width and layers of the specification
+UNIT_FLOORPLAN_TARGETS := MACRO_COUNTS="lra_tile 8 fakeram* 10" MACRO_PINS_FACE="lra_tile spine fakeram* column" \
+  CHANNEL_CELL=lra_tile CHANNEL_LIMIT=10 ROUTING_LIMIT=M7 SUPPLY_LAYERS="M1 M2 M5 M6 M7 M8 M9"
+
 check-floorplan-unit: $(UNIT)/place.odb
-	DEF=$(UNIT)/place.def SETTINGS=flow/unit_settings.tcl MACRO_LEFS="$(UNIT_MACRO_LEFS)" \
+	DEF=$(UNIT)/place.def SETTINGS=flow/unit_settings.tcl MACRO_LEFS="$(UNIT_MACRO_LEFS)" $(UNIT_FLOORPLAN_TARGETS) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# CI checks the top at its power grid, built on the placed tile's abstract,
+# in a folder of its own so that the top's own floorplan is never replaced.
+UNIT_CI := $(UNIT)/ci_floorplan
+UNIT_CI_MACRO_LEFS := $(UNIT_SRAM_LEFS) $(TILE_PLACE_VIEWS)/lra_tile.lef
+UNIT_CI_ENV := BUILD=$(UNIT_CI) SDC=$(UNIT_SDC) CORNER=SS MACRO_LEFS="$(UNIT_CI_MACRO_LEFS)" \
+  MACRO_LIBS_SS="$(UNIT_SRAM_LIBS)"
+
+$(UNIT_CI)/floorplan.sum: FORCE | $(UNIT)/synth.v $(TILE_PLACE_VIEWS)/lra_tile.lef
+	$(call content_sum,$(UNIT)/synth.v $(TILE_PLACE_VIEWS)/lra_tile.lef $(UNIT_KIT) flow/unit_floorplan.tcl flow/scan_swap.tcl)
+
+$(UNIT_CI)/floorplan.odb: $(UNIT_CI)/floorplan.sum
+	cp $(UNIT)/synth.v $(UNIT_CI)/synth.v
+	$(UNIT_CI_ENV) $(call layout,flow/unit_floorplan.tcl,$(UNIT_CI)/floorplan.log)
+
+$(UNIT_CI)/pdn.sum: FORCE | $(UNIT_CI)/floorplan.odb
+	$(call content_sum,$(UNIT_CI)/floorplan.odb $(UNIT_KIT) flow/unit_pdn.tcl)
+
+$(UNIT_CI)/pdn.odb: $(UNIT_CI)/pdn.sum
+	$(UNIT_CI_ENV) $(call layout,flow/unit_pdn.tcl,$(UNIT_CI)/pdn.log)
+
+UNIT_CI_CHECKED := $(UNIT_CI)/pdn.def
+
+check-floorplan-unit-ci: $(UNIT_CI)/pdn.odb
+	DEF=$(UNIT_CI_CHECKED) STAGE=pdn SETTINGS=flow/unit_settings.tcl MACRO_LEFS="$(UNIT_CI_MACRO_LEFS)" \
+	  $(UNIT_FLOORPLAN_TARGETS) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 early-unit: $(UNIT)/place.odb
 	signoff run signoff/lra_unit.toml --early $(UNIT)/place.def
