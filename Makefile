@@ -40,6 +40,8 @@ include tools/tools.mk
 include flow/tile.mk
 -include flow/unit.mk
 include flow/checks.mk
+include flow/census.mk
+include flow/handoff.mk
 
 # model and cases
 .PHONY: cases model-check
