@@ -9,25 +9,118 @@ floorplan and power grid in ``doc/physical.rst``.
 Hand-off views
 --------------
 
+``make handoff`` writes the views of both levels from their final layouts
+into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
+session logs and constraint comparisons into ``build/handoff/logs``. Each
+file name begins with its level (``LEVEL`` below).
+
 .. list-table::
    :header-rows: 1
+   :widths: 18 27 55
 
    * - View
-     - Source
+     - File
+     - How it is made
    * - GDS
-     - ``make finish-tile`` and the top's finish stage (``build/*/final.gds``)
-   * - Netlist
-     - ``build/*/final.v``, with the tiles as instances of ``lra_tile``
-   * - Constraints
-     - ``sdc/lra_unit_func.sdc`` and ``sdc/lra_unit_shift.sdc``
-   * - Abstract and timing views
-     - LEF and SS, TT and FF Liberty, each written in a session with one
-       corner (``make views-tile`` for the tile)
+     - ``LEVEL.gds``
+     - The GDS merge of the final DEF with the cells' layouts. The top's GDS
+       holds the routed tile's own GDS in each of the eight instances. The
+       SRAMs are empty cells, because the kit has no layout for them.
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       in the SS session of the timing models. Every layer in use is
+       blocked over the whole block, and the pins stay open. The tile has
+       its signal pins on M3 and M5 of its south edge and its supply pins
+       on the M6 straps, the top its signal pins on M4 and M5 of its south
+       and west edges and its supply pins on the M9 straps. The top's
+       session fails if the abstract lacks a supply pin of the database.
+   * - Timing models
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``write_timing_model`` on the final database and SPEF, each in a
+       session that holds its own corner only, because with several
+       corners loaded every model gets the slow delays. The constraints are
+       read without the ports' driving cell, which would otherwise be
+       counted into every arc, and with the scan enables free, so that the
+       shift paths have arcs too. The tile's model is written from the
+       flow constraints, the top's from the functional ones. The top's
+       model times each tile by the tile's model of the same corner.
+   * - Netlists
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - The flow's netlist of the final database without taps and fill, and
+       the same cells with their VDD and VSS connections
+       (``write_verilog -include_pwr_gnd``). The top's netlist holds the
+       tiles as instances of ``lra_tile``.
    * - Parasitics
-     - extracted by the sign-off run (``build/signoff/*/parasitics``)
+     - ``LEVEL_all_corners.spef``
+     - The flow's extraction of the final layout with the kit's rules
+       (``rcx_patterns.rules``). The kit gives one extraction model and no
+       RC corners, so the same SPEF serves SS, TT and FF. The sign-off run
+       extracts again with its own extractor from the same rules.
+   * - Constraints
+     - ``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``
+     - Stand-alone copies of the mode's constraints, one for each corner,
+       as described below.
 
 SRAM timing rests on the typical-only views of the fakeram macros, with a
 10% derate on them in every corner.
+
+Each timing model carries the clock insertion of its level as
+``min_clock_tree_path`` and ``max_clock_tree_path`` groups on every clock
+pin. They give the earliest and the latest clock arrival at the level's
+registers, without the OCV derate, against the transition at the pin. The
+top's figures include the tiles' own insertion from the tiles' models. The
+setup, hold and clock-to-output arcs already contain this latency, so chip
+timing needs nothing more. A clock tree builder reads the groups as the
+insertion delay behind the pin when it balances the pin against other
+sinks, and ``report_clock_latency -include_internal_latency`` and
+``report_clock_skew -include_internal_latency`` add them to the latency at
+the pin. The views carry these rising-edge figures at a transition of 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS min / max (ps)
+     - TT min / max (ps)
+     - FF min / max (ps)
+   * - ``lra_tile`` ``core_clk``
+     - 134.4 / 179.2
+     - 101.5 / 138.2
+     - 83.1 / 116.1
+   * - ``lra_unit`` ``core_clk``
+     - 309.4 / 404.3
+     - 234.0 / 312.4
+     - 190.7 / 261.3
+   * - ``lra_unit`` ``ring_clk``
+     - 46.6 / 52.7
+     - 35.9 / 40.9
+     - 30.1 / 34.6
+
+The timing model cannot keep exceptions that end at pins inside the block,
+so the top's model gives ``core_rst_n`` setup and hold arcs against
+``ring_clk`` through the ring node's reset synchronizer. These arcs need no
+check at the chip level, where the two clocks are asynchronous.
+
+The project's constraints take the reference of every port delay from a
+helper of the sign-off command, which picks the register nearest the mean
+clock arrival of the layout when the constraints are read. A stand-alone
+copy gives that register's early and late clock arrival in the final
+layout as numbers in its place, so it is written for each corner. It holds
+the common constraints inline, sources no file and sets the clocks
+propagated. With a reference pin the timer also removes the pessimism of
+the clock path that a port's register shares with the reference register,
+up to 37 ps at the top's outputs at SS. A number shares no clock path, so
+each output delay carries that credit as well, by group of ports.
+
+``make handoff`` reads each copy into a fresh session with the final
+netlist and SPEF at its corner and compares it with the project's
+constraints read in the same way. The worst setup and hold slack and the
+total negative slack of the level, and the worst setup and hold slack of
+every port, must agree to 0.001 ps, or the target fails. Paths inside the
+level are compared through the level's worst and total slack only. These
+slacks come from the layout tool's timer on the flow's SPEF, so they differ
+by a few ps from the sign-off run's, which extracts its own.
 
 Placement at the chip level
 ---------------------------

@@ -112,11 +112,31 @@ the floorplan and scan check and the equivalence proof, and
 | `make place-tile`, `make place-unit` | synthesis, floorplan, power grid, scan and placement |
 | `make finish-tile` | the tile's clock tree, routing, fill and GDS |
 | `make views-tile` | the tile's LEF and SS, TT and FF Liberty for the top |
+| `make handoff` | the hand-off views of both levels, below |
 | `make checks` | four-state reset, scan shift, SLVT share, flat timing, flat clock and idle power checks |
 | `make signoff` | the whole sign-off of both levels |
 
 Results go to `build/`, which may be a link to a cache folder. Each stage
 runs again only when the content of its inputs changes.
+
+## Hand-off views
+
+`make handoff` writes the views of both levels from their final layouts into
+`build/handoff/lra_tile` and `build/handoff/lra_unit` (`HANDOFF=DIR` writes
+them elsewhere), and builds the layouts first where they are missing. Each
+file name begins with its level (`LEVEL` below). The last two columns name
+the target that makes each view, which `make handoff` copies where it is
+another. The integration notes (Hand-off views) say how each view is made.
+
+| View | File | `lra_tile` | `lra_unit` |
+| --- | --- | --- | --- |
+| GDS, the top's with the eight tiles merged | `LEVEL.gds` | `finish-tile` | `finish-unit` |
+| LEF abstract with pins, blockages and supply pins | `LEVEL.lef` | `views-tile` | `handoff` |
+| Liberty timing model with the clock latency | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | `views-tile` | `handoff` |
+| Netlist | `LEVEL.v` | `finish-tile` | `finish-unit` |
+| Netlist with supply pins | `LEVEL_pg.v` | `handoff` | `handoff` |
+| SPEF, one for every corner | `LEVEL_all_corners.spef` | `finish-tile` | `finish-unit` |
+| Stand-alone SDC by mode and corner | `LEVEL_func_SS.sdc` to `LEVEL_shift_FF.sdc` | `handoff` | `handoff` |
 
 ## Tools
 
