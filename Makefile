@@ -40,6 +40,7 @@ include tools/tools.mk
 include flow/tile.mk
 -include flow/unit.mk
 include flow/checks.mk
+include flow/assertions.mk
 include flow/census.mk
 include flow/handoff.mk
 
@@ -65,7 +66,7 @@ lint:
 
 # sign-off
 .PHONY: test signoff
-test: model-check
+test: model-check check-assertions
 	signoff lock
 	@status=0; \
 	for level in lra_tile lra_unit; do \

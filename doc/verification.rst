@@ -12,7 +12,9 @@ whose case generator (``model/gen_cases.py``) writes the vectors in
 ``tests/cases``.
 
 Each bench runs from the project root in Verilator (``--binary --timing``)
-and in the four-state simulator (see ``tools/``). A run is chosen by
+and in the four-state simulator (see ``tools/``). Two properties of the
+architecture are checked by assertions bound into the design, in separate
+runs of the same benches (section Assertions). A run is chosen by
 plusargs and reads its case with ``$readmemh``. It passes when its last line
 is ``BENCH PASS``. At the first mismatch it prints the time, the place and
 the expected and received values, then ``BENCH FAIL``, and ends with
@@ -141,14 +143,23 @@ cycles, or when simulated time reaches 5 ms.
      - Adapter values that reach FP32 overflow, flush to zero, infinity,
        NaN, infinity minus infinity and saturation of B·u. FP32 sums that
        cancel to a leading one at each of the 24 positions below the top in
-       every tile, and B·u terms with window shifts of −257 to −272.
+       every tile, and B·u terms with window shifts of −257 to −272. A fifth
+       job has zero weights and B·u terms with window shifts of −16 to −1 in
+       every tile, where the floor keeps part of the significand product, so
+       that each result is v alone.
      - specification, Adapter
    * - pressure
      - ``+test=pressure +case=pressure +seed=1``
      - ``res_ready`` alternates between 200 to 3,000 cycles low and 20 to
        420 cycles high. The fill stream pauses after a beat for 1 to 8
-       cycles (one beat in 8) or 100 to 1,000 cycles (one beat in 128).
-     - R9; valid and ready rule
+       cycles (one beat in 8) or 100 to 1,000 cycles (one beat in 128), and
+       for 600 cycles before the first tail of each job (the next set's
+       beats after the last slot of set 0). A batch job of two sets of 5 row
+       groups then has the v of row group 4 wait for the activations of its
+       A·x step, long after the row sums, and a single-token job of two sets
+       of one row group with the adapter off has its set boundary wait for
+       the next set's scales.
+     - R9; valid and ready rule; job beat order
    * - core_reset
      - ``+test=core_reset +case=reset``
      - After the first result, ``res_ready`` is held low and ``core_rst_n``
@@ -156,9 +167,10 @@ cycles, or when simulated time reaches 5 ms.
        result beat waits. ``fill_ready`` and ``res_valid`` must be low
        50 ps later and at the next edge. During the reset a write of SETS
        must be dropped (write_dropped set, SETS unchanged) and a write of
-       STATUS must clear write_dropped. The start write is then sampled at
-       the fourth ``ring_clk`` edge after the release, must be taken, and
-       the job is run again from its first beat.
+       STATUS must clear write_dropped. A write of SETS at the second
+       ``ring_clk`` edge after the release must still be dropped. The start
+       write is then sampled at the fourth edge, must be taken, and the job
+       is run again from its first beat.
      - R3, R5, S1, S2
    * - ring_reset
      - ``+test=ring_reset +case=reset``
@@ -248,6 +260,17 @@ checked in order against out.hex and ax.hex. A credit pulse that would
 raise the count above 8 fails, and all 8 credits must be back at the end.
 A run fails when nothing moves for 40,000 cycles.
 
+In batch mode the bench also bounds the adapter lane's schedule. Credits
+return in program order, and the first word of a step leaves the queue one
+cycle after the step before it is promoted. In a run of steps with no other
+word between them (an A·x pass), the credits of the first LOAD_A words of
+consecutive steps must therefore come at most 128 cycles apart from the
+fourth step on, since a step runs its 128 multiplies on consecutive lane
+cycles. The widest interval is printed. It is 128 cycles in tile_batch,
+tile_fp and tile_fp_nan, and in the runs of the first two with gaps.
+Single-token steps are not bounded, because the interface gives no number
+for the adder latency that paces them.
+
 .. list-table:: Tile runs
    :header-rows: 1
    :widths: 22 48 30
@@ -299,6 +322,72 @@ A run fails when nothing moves for 40,000 cycles.
      - LSB_EXP = 255 with shifts from −519 to −11, among them −283 to −257.
      - specification, Alignment
 
+Assertions
+----------
+
+Two properties that the architecture fixes are checked by concurrent
+assertions that ``tb/lra_unit_props.sv`` and ``tb/lra_tile_props.sv`` bind
+into the design. The sign-off command's bench may not reach inside the
+design, and its gate-level runs would not find these signals, so the bound
+files are not in the bench's file list. ``make check-assertions`` (part of
+``make test``) runs every plusargs entry of both benches once more with
+them, in Verilator and in the four-state simulator, and fails on any failed
+assertion. The tile's file binds into every ``lra_tile``, so the unit runs
+check it in all eight tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Assertion
+     - Property
+     - Cycles
+   * - ``activation_broadcast``, bound into ``lra_unit``
+     - The word of every broadcast read of ``u_act_ram0`` or ``u_act_ram1``
+       is in the input registers of all eight tiles (``act_data_q``, with
+       ``act_valid_q`` high) in the same cycle.
+     - The read address is on the bank's pins in cycle *c*, and the word is
+       in the tiles' registers in cycle *c* + 4. The sequencer's address
+       enters the address register in cycle *c* − 1, so the broadcast takes
+       exactly the five cycles that the architecture allows.
+   * - ``same_entry_updates``, bound into ``lra_tile``
+     - In single-token mode, two beats of one accumulator entry that reach
+       the tile's input registers in consecutive cycles update the entry in
+       consecutive cycles.
+     - A beat in the input registers in cycle *c* is added and written in
+       cycle *c* + 4, after the product, block-sum and operand stages. The
+       next beat is added in cycle *c* + 5 and takes the sum through the
+       forward path.
+
+Each assertion has a fault in ``tests/faults/`` that keeps every result
+correct, so that the sign-off bench passes with it, and only the assertion
+catches it. Both are ``[[fault]]`` entries of the sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Fault
+     - Change
+     - Runs that fail, and the message
+   * - ``broadcast_extra_stage.patch``
+     - One more broadcast register in front of tile 5, on the activation
+       and weight buses.
+     - All 24 runs of ``make check-assertions-unit`` (each of the 12 runs
+       in both simulators), while all 12 benches still end in ``BENCH
+       PASS``: "activation broadcast: the word read from the activation
+       bank is not in the operand registers of all eight tiles 4 cycles
+       after its read address".
+   * - ``accumulator_stall.patch``
+     - An interlock replaces the forward. A beat whose entry is being
+       written waits one cycle and reads the bank.
+     - ``case=tile_single`` and ``case=tile_single,gaps=1,seed=4`` of
+       ``make check-assertions-tile``, and ``test=single,case=single`` and
+       ``test=gaps,case=single,seed=2`` of ``make check-assertions-unit``,
+       in both simulators: "accumulator: two single-token beats of one
+       entry on consecutive cycles did not update it on consecutive
+       cycles".
+
 Not covered here
 ----------------
 
@@ -308,26 +397,34 @@ holds each beat for 32/LANES cycles once its LANES constant is changed,
 and the unit bench scales the single-token spacing by the same constant.
 
 Some changes to the design show only in timing that the specification
-leaves free, or in power, and no run of the unit bench can catch them:
+leaves free, in power, or in a register that nothing reads in the cycle
+concerned, and no run of the unit bench can catch them:
 
 * A credit count for a tile that stops at two instead of zero behaves as
   a queue of six words. The lane still keeps up, and the workload gives
   the same products_per_cycle.
-* The root clock gates must pass at least one edge after the core reset
-  is released, so that each tile's own reset register sees the release.
-  Later edges of the four-cycle stretch only load idle values, and a
-  stretch of two cycles gives the same results.
+* The root clock gates pass the tiles' clocks for four cycles after the
+  core reset is released. With a shorter stretch, or none, a gated tile
+  keeps its own reset register low until the first edge of the next job,
+  which acts as one more reset edge. The job's first beat or adapter word
+  reaches the tile many cycles later.
 * The adapter lane's clock gate is held open while a sum is in the second
   stage of the FP32 adder. Without that term a sum would be lost only when
   an A·x multiply follows no other A·x multiply and is followed by five
   cycles without any multiply, an interleaving of U words and steps that
   none of the runs produce.
+* A clock gate that receives the inverted clock loads its register on the
+  falling edge, half a cycle early, with the same value. Only static timing
+  shows it where the register is not read in its load cycle.
+* A tile takes a beat only when ``act_valid`` and ``act_en`` are both high,
+  and the top drives ``act_en`` low in every cycle without a broadcast, so
+  ``act_valid`` on its own has no effect at the tile.
 
 Known weaknesses
 ----------------
 
-The mutant draws of the sign-off command leave these survivors. They are
-listed here, and none was removed by a change of the design.
+The mutant draws of the sign-off command leave these survivors. None was
+removed by a change of the design.
 
 .. list-table::
    :header-rows: 1
@@ -340,24 +437,59 @@ listed here, and none was removed by a change of the design.
        Nothing is over-issued and the workload keeps 256.58 products per
        cycle.
    * - reset stretch of the root clock gates shortened from four to two
-       cycles (top, default draw)
-     - The tile's reset register needs one edge after the release. The
-       later edges load idle values only.
-   * - lane clock-gate enable without its last adder stage (tile 1, default
-       draw)
+       cycles (top, default draw), or removed by a load value of 0 (top,
+       seed 2)
+     - A gated tile then sees the release at the first edge of the next
+       job, one more reset edge, long before its first beat or adapter
+       word.
+   * - lane clock-gate enable without its last adder stage (tile 1, top's
+       default draw)
      - A sum is lost only when an A·x multiply follows no other and five
        idle lane cycles follow it, which no run produces. The interface
        leaves lane timing free.
-   * - adapter step-issue stall stuck on (tile, default draw)
-     - It delays the step issue only. The interface fixes no cycle for
-       ``ax_valid`` or ``out_valid``.
    * - queue clock-gate hold term stuck at 0 (tile, default draw)
      - It stops a data register loading during reset. The register is always
        written before it is read.
-   * - seed 2 of the top: seven survivors, among them the reset-stretch load
-       value, a row-group counter bit that needs 2,048 or more row groups,
-       an off-by-one in a tile's B·u right shift, and a broadcast valid
-       stuck on
-     - The top's bench catches 25 of 30 of this draw, below the bar of 26.
-       The default draw, which sign-off uses, catches 28 of 30. The seed-2
-       survivors still want better tests.
+   * - clock of the gate of a tile's chunk word 1 inverted (tile 7, top's
+       seed 2)
+     - The chunk word loads half a cycle early with the same value. It is
+       read only when a step is promoted, and an ACT word leaves the queue
+       only while no step waits for promotion, so it is never read in its
+       load cycle.
+   * - west arm's broadcast valid stuck at 1 (top, seed 2)
+     - Tiles 0, 1, 4 and 5 see ``act_valid`` high, but ``act_en`` is low in
+       every cycle without a broadcast, and a beat needs both.
+
+These mutants of the same draws are caught, by the run named: bit 11 of
+the next-set counter, which lets a set's scales load before they are
+filled (pressure), an off-by-one in a tile's B·u right shift (adapter_fp),
+the ring node's view of the core reset ending one ``ring_clk`` edge early
+(core_reset), a tile output that does not wait for v (pressure), and the
+tile's step-issue stall stuck on (tile_batch, by the lane-schedule check).
+
+.. list-table:: Mutants and coverage of the RTL runs
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Figure
+     - Value
+     - Run
+   * - top, default draw
+     - 28 of 30 (bar 26), control 19 of 20 (bar 14)
+     - ``signoff run signoff/lra_unit.toml --only mutants``
+   * - top, seed 2
+     - 28 of 30, control 19 of 20
+     - the same with ``--seed 2``
+   * - tile, default draw
+     - 30 of 30, control 19 of 20
+     - ``signoff run signoff/lra_tile.toml --only mutants``
+   * - top coverage
+     - lines 100 % (1,187), branches 99.6 % (546 of 548)
+     - ``signoff run signoff/lra_unit.toml --only coverage``
+   * - tile coverage
+     - lines 100 % (424), branches 100 % (176)
+     - ``signoff run signoff/lra_tile.toml --only coverage``
+   * - bench time on the RTL
+     - top 30.2 s for 836 µs of simulated time, on a shared machine; tile
+       1.6 s (limit 40 s each)
+     - ``--only bench``, figure rtl_simulation_s

@@ -412,8 +412,47 @@ def far_window_job():
     return job
 
 
+# B u terms shifted right by 1 to 16 places into the window, where the floor
+# keeps some bits of the 16-bit significand product and drops others. The
+# weights are zero, so every result is v alone.
+
+BU_SHIFT_LSB_EXP = -20
+
+
+def bu_shift(b, u, lsb_exp):
+    """Window shift of each B u term, shape (rows, ranks, tokens)."""
+    b_exponent = ((b.astype(np.int64) >> 7) & 0xFF) - 127
+    u_exponent = ((u.astype(np.int64) >> 7) & 0xFF) - 127
+    return b_exponent[:, :, None] + u_exponent[None, :, :] - 14 - lsb_exp
+
+
+def bu_shift_job():
+    rng = np.random.default_rng(405)
+    job = random_job(rng, 1, 1, lsb_exp=BU_SHIFT_LSB_EXP)
+    job.weights[:] = 0
+    u = lm.set_u(job, 0)
+    centre = np.round(np.median(((u.astype(np.int64) >> 7) & 0xFF) - 127, axis=1)).astype(np.int64)
+    wanted = rng.integers(-15, -1, job.b.shape)
+    exponent = 14 + job.lsb_exp + wanted - centre[None, :]
+    job.b[:] = (rng.integers(0, 2, job.b.shape) << 15) | ((exponent + 127) << 7) | rng.integers(0, 128, job.b.shape)
+
+    # a right shift one place too long must change a result of every tile
+    shift = bu_shift(job.b, u, job.lsb_exp)
+    assert ((shift >= -16) & (shift <= -1)).mean() > 0.9
+    product = lm.bf16_values(job.b)[:, :, None] * lm.bf16_values(u)[None, :, :]
+    longer = np.where((shift >= -16) & (shift <= -1), -job.lsb_exp - 1, -job.lsb_exp)
+    terms = lm.saturate(np.floor(np.ldexp(product, longer))).astype(np.int64)
+    v = np.zeros((job.b.shape[0], lm.TOKENS), dtype=np.int64)
+    for rank in range(lm.RANK):
+        v = lm.saturate(v + terms[:, rank])
+    nan = np.zeros(v.shape, dtype=bool)
+    changed = lm.output_rows(np.zeros_like(v), nan, v, nan, job.lsb_exp) != lm.set_outputs(job, 0, u)
+    assert changed.reshape(-1, lm.TILES, lm.TOKENS).any(axis=(0, 2)).all()
+    return job
+
+
 def adapter_fp_case():
-    return [adapter_fp_job(), adapter_specials_job(), cancel_job(), far_window_job()]
+    return [adapter_fp_job(), adapter_specials_job(), cancel_job(), far_window_job(), bu_shift_job()]
 
 
 # NaN and near-NaN adapter factors in the tile's own ranks and rows
@@ -747,7 +786,8 @@ def unit_cases():
         "single": lambda: [random_job(np.random.default_rng(104), 2, 3, single=True)],
         "extremes": extremes_case,
         "adapter_fp": adapter_fp_case,
-        "pressure": lambda: [random_job(np.random.default_rng(105), 2, 5)],
+        "pressure": lambda: [random_job(np.random.default_rng(105), 2, 5),
+                             random_job(np.random.default_rng(109), 2, 1, single=True, adapter=False)],
         "reset": lambda: [random_job(np.random.default_rng(106), 1, 4)],
         "workload": lambda: [random_job(np.random.default_rng(107), 3, 129)],
         "long": lambda: [random_job(np.random.default_rng(108), 2, 130)],

@@ -29,5 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, and the RTL ties scan_out low"
 
+# The accumulator's back-to-back updates are checked by an assertion bound
+# into the design, which the sign-off bench cannot carry, so the fault is
+# caught by the runs with the assertions.
+[[fault]]
+patch = "tests/faults/accumulator_stall.patch"
+command = "make check-assertions-tile"
+says = "accumulator: two single-token beats of one entry on consecutive cycles did not update it on consecutive cycles"
+
 [power]
 workload = "case=tile_batch"

@@ -113,6 +113,14 @@ from = ["ring_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers stay off the scan chains, so the ring reset reaches its synchronizer alone in shift too; the tester holds core_rst_n inactive while it shifts"
 
+# The broadcast's latency is checked by an assertion bound into the design,
+# which the sign-off bench cannot carry, so the fault is caught by the runs
+# with the assertions.
+[[fault]]
+patch = "tests/faults/broadcast_extra_stage.patch"
+command = "make check-assertions-unit"
+says = "activation broadcast: the word read from the activation bank is not in the operand registers of all eight tiles 4 cycles after its read address"
+
 [power]
 workload = "test=workload,case=workload"
 # Feed points every 50 um along each M9 strap stand for the bumps, whose

@@ -11,6 +11,8 @@ module lra_tile_tb;
 
   localparam logic [2:0] OP_LOAD_A = 3'd1;
   localparam logic [2:0] OP_LOAD_B = 3'd2;
+  localparam logic [2:0] OP_ACT = 3'd3;
+  localparam int STEP_CYCLES = 128;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -178,6 +180,32 @@ module lra_tile_tb;
   int foreign_left = 0;
   logic [2:0] foreign_op = 3'd0;
   longint progress_cycle = 0;
+  int credited = 0;
+  int steps_in_run = 0;
+  longint step_cycle = 0;
+  longint widest_step = 0;
+
+  // Lane schedule in batch mode. Credits return in program order, and the
+  // first word of a step leaves the queue one cycle after the step before it
+  // is promoted. In a run of steps with nothing between them, the interval
+  // from the fourth step on is one whole step: 128 multiplies on consecutive
+  // lane cycles.
+  task automatic check_step_start();
+    logic [2:0] op;
+    logic [2:0] previous;
+    longint interval;
+    op = adapter_words[credited][74:72];
+    previous = credited > 0 ? adapter_words[credited - 1][74:72] : 3'd0;
+    if (op != OP_LOAD_A || previous == OP_LOAD_A) return;
+    steps_in_run = previous == OP_ACT ? steps_in_run + 1 : 1;
+    interval = core_cycle - step_cycle;
+    step_cycle = core_cycle;
+    if (single || steps_in_run < 4) return;
+    if (interval > widest_step) widest_step = interval;
+    if (interval > STEP_CYCLES)
+      fail($sformatf("adapter word %0d: step started %0d cycles after the step before it, more than %0d",
+                     credited, interval, STEP_CYCLES));
+  endtask
 
   always @(negedge core_clk) begin
     int rows_left;
@@ -217,6 +245,8 @@ module lra_tile_tb;
       if (adp_credit) begin
         if (credit >= 8) fail("adp_credit pulse with all eight credits at the sender");
         credit++;
+        check_step_start();
+        credited++;
       end
       if (core_cycle - progress_cycle > WATCHDOG_CYCLES)
         fail($sformatf("watchdog: nothing moved for %0d cycles (row %0d beat %0d, %0d rows out, adapter word %0d)",
@@ -363,6 +393,7 @@ module lra_tile_tb;
     repeat (300) @(negedge core_clk);
     $display("%s: %0d rows, %0d ax beats and %0d adapter words checked", case_name, rows_out, ax_count,
              adapter_next);
+    if (widest_step > 0) $display("%s: widest step interval %0d cycles", case_name, widest_step);
     $display("BENCH PASS");
     $finish;
   end

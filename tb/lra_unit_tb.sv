@@ -179,6 +179,9 @@ module lra_unit_tb;
   int reserved_at = -1;
   logic reserved_done = 1'b0;
   longint fill_last_cycle = 0;
+  logic set_hold = 1'b0;
+  logic set_hold_before [int];
+  int set_held = -1;
 
   int result_next = 0;
   int result_job = 0;
@@ -198,6 +201,27 @@ module lra_unit_tb;
   int rewind_job = 0;
   logic stream_checking = 1'b0;
   longint progress_cycle = 0;
+
+  // The pressure run pauses the fill before the first tail of each job (the
+  // next set's beats after the last slot of a set), so that the set boundary
+  // waits for the next set's scales and the last row group of the set for
+  // the activations of its A·x step. A slot puts one side beat after a weight
+  // beat, so a tail starts with two beats in a row that carry no weights.
+  localparam int SET_HOLD_CYCLES = 600;
+
+  task automatic find_set_holds();
+    logic [2:0] kind;
+    for (int job = 0; job < job_count; job++) begin
+      for (int beat = fill_start[job] + 1; beat + 1 < fill_start[job + 1]; beat++) begin
+        kind = fill_beats[beat][258:256];
+        if ((kind == 3'd2 || kind == 3'd3) && fill_beats[beat - 1][258:256] == 3'd0
+            && fill_beats[beat + 1][258:256] != 3'd0) begin
+          set_hold_before[beat] = 1'b1;
+          break;
+        end
+      end
+    end
+  endtask
 
   function automatic int choose_fill_gap();
     case (fill_mode)
@@ -278,6 +302,10 @@ module lra_unit_tb;
       fill_idle = 0;
     end else if (!fill_valid || taken) begin
       if (taken && fill_idle == 0) fill_idle = choose_fill_gap();
+      if (set_hold && fill_idle == 0 && set_held != fill_next && set_hold_before.exists(fill_next)) begin
+        fill_idle = SET_HOLD_CYCLES;
+        set_held = fill_next;
+      end
       if (fill_idle > 0) begin
         fill_idle--;
         fill_valid = 1'b0;
@@ -669,10 +697,14 @@ module lra_unit_tb;
       end
     join
     ready_mode = 0;
-    wait_after_core_reset();
+
+    // the write at the second ring edge after the release is still dropped
+    @(posedge ring_clk);
+    ring_write(REG_SETS, sets + 16'd6);
+    ring_push(OTHER_NODE_BEAT);
     start_job(0);
-    expect_status(STATUS_PENDING | STATUS_DROPPED, STATUS_PENDING,
-                  "the start write in the first allowed cycle after the core reset was not taken");
+    expect_status(STATUS_PENDING | STATUS_DROPPED, STATUS_PENDING | STATUS_DROPPED,
+                  "the write at the second ring edge after the core reset was taken, or the start at the fourth was not");
     wait_copy_done();
     wait (jobs_done > 0);
     expect_register(REG_SETS, sets, "SETS after the job");
@@ -895,6 +927,8 @@ module lra_unit_tb;
       "pressure": begin
         fill_mode = 2;
         ready_mode = 2;
+        find_set_holds();
+        set_hold = 1'b1;
         run_all_jobs();
       end
       "gaps": begin
