@@ -83,3 +83,4 @@ signoff:
 	$(MAKE) finish-tile views-tile signoff-tile
 	$(MAKE) finish-unit signoff-unit
 	$(MAKE) checks CHECK_STAGE=final XCHECK_STAGE=final
+	$(MAKE) power-reports

@@ -622,3 +622,90 @@ Five of the six failing endpoints are the ``scan_en`` pins of the tiles. The
 flow's constraints leave ``scan_en`` free so that shift paths get hold
 repair, and so time it against the 1.111-ns clock, which it never meets in
 use. The sixth is a path of 33 logic levels inside the top.
+
+Power
+-----
+
+Power is computed at TT on the final netlists of the top and the tile, timed
+flat with the extracted parasitics of the top and those of the tile at each
+of its eight instances. The kit's TT libraries are characterized at
+PVT_0P7V_25C (process 1, 0.7 V, 25 C) and the SRAM models at tt_1.0_25.0
+(0.7 V, 25 C). The activity comes from the testbench's workload run,
+simulated on the same netlists without cell delays, so glitch power is left
+out. Toggles are counted over two windows of that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Window
+     - Span
+     - Length
+   * - Full load
+     - first to last result beat of the workload (batch mode, three sets of
+       129 row groups, adapter on)
+     - 109,920.1 ns
+   * - Idle
+     - the last 200 ``core_clk`` cycles, after the job has ended and STATUS
+       reads idle, with the clock running
+     - 222.0 ns
+
+The unit has one supply. VDD (0.7 V) and VSS are the only supply nets of
+both levels, and the standard cells of both levels and the ten SRAMs all
+connect to them, so the whole current is drawn from VDD and returns through
+VSS. The SRAMs are counted at the 3 mW a macro that the requirements assume
+and on which the power grid is sized. Their Liberty models are typical only
+and give every size of macro the same clock energy and leakage, 2.58 mW a
+macro at full load, so the higher, assumed figure is used. Both are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Power at TT
+     - Full load
+     - Idle
+   * - Standard cells
+     - 100.66 mW
+     - 12.20 mW
+   * - Eight tiles together (8.43 mW each at full load)
+     - 67.43 mW
+     - 0.09 mW
+   * - Top's own cells
+     - 33.23 mW
+     - 12.12 mW
+   * - Clock tree (buffers, inverters and clock gates)
+     - 14.26 mW
+     - 3.76 mW
+   * - Registers
+     - 36.78 mW
+     - 7.93 mW
+   * - Combinational logic
+     - 49.62 mW
+     - 0.52 mW
+   * - SRAMs at 3 mW each (estimate)
+     - 30.00 mW
+     - 30.00 mW
+   * - Total
+     - 130.66 mW
+     - 42.20 mW
+   * - VDD current
+     - 186.7 mA
+     - 60.3 mA
+
+Idle standard-cell power is 12.1% of full-load power, against the limit of
+15%. In the idle window the root gates ``u_tile_cg0`` to ``u_tile_cg7`` hold
+every tile's clock, so each tile draws only its leakage (11 uW). Nearly all
+of the idle power is the top's own: its clock tree (3.74 mW) and the clock
+pins of its 7,303 registers (7.91 mW). At full load the unit draws about a
+third of the 375 mW for which the power grid is sized.
+
+The figures are from ``make power-reports`` of 2026-12-25, 10:08 to 10:34
+UTC, on the final layouts in ``build/lra_unit`` and ``build/lra_tile``. It
+writes a report for each window (``full_load.txt`` and ``idle.txt``) and a
+summary (``summary.txt``) to ``build/power``. Each report splits the power
+by level, with every tile on its own, by group, into internal, switching and
+leakage power, and by supply, and lists the SRAMs' model figures beside the
+assumed ones. The workload is simulated once for these reports and
+``make check-idle-power``, which share its activity.

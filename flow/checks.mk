@@ -90,14 +90,48 @@ check-clock-tile:
 	scripts/clock_flat $(FLAT_TILE) -sdc sdc/lra_tile_func.sdc $(CLOCK_LIMITS) \
 	  -output 'out=666.6=out_*' -work $(CHECKS)/clock_tile -timer $(CHECK_TIMER)
 
-# Idle standard-cell power against full load at TT. The idle window is the
-# testbench's last 200 core cycles, which follow the job with the clock
-# running.
-IDLE_LIMIT := 15
+# Activity of the testbench's workload run on the final netlists, over the
+# full-load window and the idle window, for the idle check and the power
+# reports. The idle window is the testbench's last 200 core cycles, which
+# follow the job with the clock running.
+ACTIVITY := $(CHECKS)/activity
+ACTIVITY_FILES := $(ACTIVITY)/load.saif $(ACTIVITY)/idle.saif $(ACTIVITY)/windows.txt
 IDLE_WINDOW_NS := 222
+WORKLOAD := +test=workload +case=workload
 
-check-idle-power:
-	scripts/idle_power $(FLAT_UNIT) -sdc sdc/lra_unit_func.sdc \
-	  -bench tb/lra_unit_tb.sv -bench_top lra_unit_tb -instance dut -plusarg +test=workload -plusarg +case=workload \
-	  -rtl rtl -macros rtl/macros -idle_ns $(IDLE_WINDOW_NS) -limit $(IDLE_LIMIT) \
-	  -work $(CHECKS)/idle_power -simulator $(CHECK_ACTIVITY) -timer $(CHECK_TIMER)
+$(ACTIVITY)/activity.sum: FORCE
+	$(call content_sum,$(FLAT_UNIT_NETLIST) $(FLAT_TILE_NETLIST) tb/lra_unit_tb.sv \
+	  $(wildcard tests/cases/unit/workload/*) $(UNIT_RTL) $(wildcard rtl/macros/*.v) \
+	  scripts/workload_activity scripts/flat_common.tcl $(CHECK_ACTIVITY),$(IDLE_WINDOW_NS) $(WORKLOAD) $(PLATFORM_DIR))
+
+$(ACTIVITY_FILES) &: $(ACTIVITY)/activity.sum
+	scripts/workload_activity $(FLAT_UNIT) -bench tb/lra_unit_tb.sv -bench_top lra_unit_tb -instance dut \
+	  $(addprefix -plusarg ,$(WORKLOAD)) -rtl rtl -macros rtl/macros -idle_ns $(IDLE_WINDOW_NS) \
+	  -work $(ACTIVITY) -simulator $(CHECK_ACTIVITY)
+
+# idle standard-cell power against full load at TT
+IDLE_LIMIT := 15
+
+check-idle-power: $(ACTIVITY_FILES)
+	scripts/idle_power $(FLAT_UNIT) -sdc sdc/lra_unit_func.sdc -activity $(ACTIVITY) -limit $(IDLE_LIMIT) \
+	  -work $(CHECKS)/idle_power -timer $(CHECK_TIMER)
+
+# Power reports of both windows at TT, split by level, group and supply.
+# The SRAMs count at the 3 mW a macro that the requirements assume.
+POWER := $(BUILD)/power
+SRAM_POWER_MW := 3
+POWER_DEFS := $(UNIT)/final.def $(TILE)/final.def
+
+.PHONY: power-reports
+power-reports: $(POWER)/summary.txt
+
+$(POWER)/reports.sum: FORCE | $(ACTIVITY_FILES)
+	$(call content_sum,$(ACTIVITY_FILES) $(FLAT_UNIT_NETLIST) $(FLAT_UNIT_SPEF) $(FLAT_TILE_NETLIST) \
+	  $(FLAT_TILE_SPEF) $(POWER_DEFS) $(UNIT_SRAM_LEFS) $(UNIT_SRAM_LIBS) sdc/lra_unit_func.sdc \
+	  sdc/lra_unit_common.sdc scripts/power_report scripts/flat_common.tcl scripts/flat_session.tcl \
+	  $(CHECK_TIMER),$(LIBS_TT) $(SRAM_POWER_MW) $(IDLE_LIMIT))
+
+$(POWER)/summary.txt: $(POWER)/reports.sum
+	scripts/power_report $(FLAT_UNIT) -sdc sdc/lra_unit_func.sdc -activity $(ACTIVITY) \
+	  $(addprefix -def ,$(POWER_DEFS)) $(addprefix -sram_lef ,$(UNIT_SRAM_LEFS)) -sram_mw $(SRAM_POWER_MW) \
+	  -limit $(IDLE_LIMIT) -work $(POWER) -timer $(CHECK_TIMER)

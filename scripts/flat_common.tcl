@@ -176,3 +176,57 @@ proc check_annotation {results name} {
   say "$name: $unannotated unannotated nets, [result $results dangling] drivers without load"
   return $unannotated
 }
+
+# scope of the workload activity and the bounds of its windows in ps
+proc read_windows {folder} {
+  set path [file join $folder windows.txt]
+  require_files [list $path [file join $folder load.saif] [file join $folder idle.saif]]
+  set windows [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    dict set windows [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+  foreach key {scope load idle} {
+    if {![dict exists $windows $key]} {
+      finish FAIL "no $key in $path"
+    }
+  }
+  return $windows
+}
+
+# Power of one window of the workload activity at TT, in a session of its
+# own. Returns the session's results and the report's groups in W.
+proc window_power {options window folder checks} {
+  set windows [read_windows $folder]
+  set settings [dict create sdc [dict get $options sdc] scope [split [dict get $windows scope] .] \
+    activity [file normalize [file join $folder $window.saif]]]
+  set results [run_session $options power_$window TT $checks $settings]
+  if {[check_annotation $results power_$window] > 0} {
+    finish FAIL "power_$window has unannotated nets"
+  }
+  set pins [result $results activity_pins]
+  set unset [result $results activity_unset]
+  say "$window: activity on $pins pins, $unset leaf drivers without activity"
+  if {$pins == 0 || $unset > 0.01 * $pins} {
+    finish FAIL "the activity of the $window window does not cover the netlist"
+  }
+  set power [dict create]
+  foreach words [results_of $results power] {
+    lassign $words group internal switching leakage total
+    dict set power $group [list $internal $switching $leakage $total]
+  }
+  foreach group {Total Macro Pad Clock Sequential Combinational} {
+    if {![dict exists $power $group]} {
+      finish FAIL "no $group row in the power report of $window"
+    }
+  }
+  return [list $results $power]
+}
+
+# internal, switching, leakage and total of the standard cells in mW
+proc standard_cells {power} {
+  lmap total [dict get $power Total] macro [dict get $power Macro] pad [dict get $power Pad] {
+    expr {1e3 * ($total - $macro - $pad)}
+  }
+}

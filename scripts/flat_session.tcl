@@ -226,4 +226,49 @@ if {"power" in $checks} {
   }
 }
 
+# Power by level and group. Each leaf cell is sorted as the group report
+# sorts it (macros, then cells whose every output carries a clock, then
+# registers), so the sums can be checked against that report.
+if {"split" in $checks} {
+  set members [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    set level top
+    if {[regexp {^([^/]+)/} [get_full_name $cell] -> instance] && $instance in $block_instances} {
+      set level $instance
+    }
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set clocked [lmap pin $outputs {expr {[get_property $pin clocks] ne ""}}]
+    if {[get_property $cell ref_name] in $macro_cells} {
+      set group Macro
+    } elseif {[llength $outputs] > 0 && 0 ni $clocked} {
+      set group Clock
+    } elseif {[get_property $cell is_sequential]} {
+      set group Sequential
+    } else {
+      set group Combinational
+    }
+    dict lappend members [list $level $group] $cell
+  }
+  dict for {key cells} $members {
+    with_output_to_variable listing {report_power -instances $cells -digits 6}
+    set sums {0.0 0.0 0.0 0.0}
+    set count 0
+    foreach line [split $listing \n] {
+      set words [regexp -inline -all {\S+} $line]
+      if {[llength $words] >= 5 && [string is double -strict [lindex $words 0]]} {
+        set sums [lmap sum $sums value [lrange $words 0 3] {expr {$sum + $value}}]
+        incr count
+      }
+    }
+    if {$count != [llength $cells]} {
+      puts "result error the instance report of $key lists $count of [llength $cells] cells"
+      exit 1
+    }
+    puts "result split $key $sums $count"
+  }
+}
+
 puts "result end"

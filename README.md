@@ -114,6 +114,7 @@ the floorplan and scan check and the equivalence proof, and
 | `make views-tile` | the tile's LEF and SS, TT and FF Liberty for the top |
 | `make handoff` | the hand-off views of both levels, below |
 | `make checks` | four-state reset, scan shift, SLVT share, flat timing, flat clock and idle power checks |
+| `make power-reports` | idle and full-load power of both levels at TT, by level, group and supply, in `build/power` |
 | `make signoff` | the whole sign-off of both levels |
 
 Results go to `build/`, which may be a link to a cache folder. Each stage
