@@ -1,10 +1,13 @@
 Integration notes
 =================
 
-``lra_unit`` is delivered as a hardened partition of the SoC. These notes
-list what the chip level must provide and what it receives. Ports, the
-register map and the fill order are in ``doc/interface.rst``, and the
-floorplan and power grid in ``doc/physical.rst``.
+``lra_unit`` is delivered to the SoC as a hardened partition that contains
+its eight ``lra_tile`` instances and ten SRAM macros. It has one supply
+domain, two asynchronous clocks and three interfaces: the fill stream from
+the NoC router, the result stream to the L2 side and the configuration
+register ring. Their ports, registers and transfer rules are specified in
+Interface of lra_unit, and the floorplan and power grid are derived in
+Physical design.
 
 Hand-off views
 --------------
@@ -122,32 +125,359 @@ level are compared through the level's worst and total slack only. These
 slacks come from the layout tool's timer on the flow's SPEF, so they differ
 by a few ps from the sign-off run's, which extracts its own.
 
-Placement at the chip level
----------------------------
+Placement and pins
+------------------
 
-The fill and result streams, ``core_clk`` and ``core_rst_n`` enter on the
-south edge, next to the NoC router. The register ring, ``ring_clk``,
-``ring_rst_n`` and the ring-domain scan chain enter on the west edge. The
-top routes signals on M1 to M7. Supply pins are the M9 straps, which the
-chip grid must feed from its bumps above them. The static-drop budget of 3%
-is shared, 2% in the top and 1% in each tile, so the chip grid must keep
-its own drop to the M9 straps out of that budget.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Level
+     - Die (um)
+     - Signal layers
+     - Supply layers
+     - Blocked in the abstract
+   * - ``lra_unit``
+     - 638.82 × 214.38
+     - M1 to M7
+     - M1, M2, M5 to M9
+     - M1 to M9 over the whole die
+   * - ``lra_tile``
+     - 119.34 × 59.67
+     - M1 to M5
+     - M1, M2, M5, M6
+     - M1 to M6 over the whole die
 
-``core_clk`` (1.111 ns) and ``ring_clk`` (10 ns) are asynchronous to each
-other. Each reset must be asserted and released synchronously to its clock
-while that clock runs, ``core_rst_n`` at most 300 ps after the edge. The
-reset controller must hold ``core_rst_n`` low for at least 80 ns and
-``ring_rst_n`` for at least 40 ns with both clocks running. ``fill_ready``
-and ``res_valid`` fall combinationally with ``core_rst_n``, and
-``ring_out_valid`` with ``ring_rst_n``. These paths are timed, so the
-neighbours see a change inside their timing window only if the reset
-arrives outside its stated input delay.
+M8 and M9 carry only the top's power grid. Because the unit's abstract blocks
+every layer up to M9 over the whole die, the chip must keep its cells and
+wires out of the die area on all of them. It reaches the signal pins from
+outside the die edge on the pin's layer, and its supply lands on the M9
+straps from above.
 
-Stream partners
----------------
+.. list-table:: Pins of lra_unit
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+   * - ``fill_valid``, ``fill_kind[2:0]``, ``fill_data[255:0]``, ``fill_ready``
+     - south
+     - M5
+   * - ``res_valid``, ``res_ready``, ``res_last``, ``res_data[127:0]``
+     - south
+     - M5
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[31:0]``,
+       ``ring_out_valid``, ``ring_out_data[31:0]``
+     - west
+     - M4
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - west
+     - M4
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+
+The 412 pins of the south edge lie under the central column, between
+x = 282.66 and 376.29 um, next to the NoC router. The fill pins are west of
+``core_clk`` (x = 319.41 um), ``fill_ready``, ``core_rst_n`` and
+``res_valid`` stand beside it, and the scan pins and then the result pins
+follow to the east. The 70 pins of the west edge lie at the height of the
+spine, between y = 60.75 and 153.63 um. The abstract gives the place of
+each pin.
+
+The tile is placed only by the top. All 672 of its signal pins, including
+``core_clk``, lie on its south edge, which faces the spine in both rows
+(orientation R0 in the north row and MX in the south row). They alternate
+between M3 and M5 and keep 1 um from both corners, and ``core_clk`` is on
+M5 at the middle of the edge.
+
+Supplies
+--------
+
+The unit has one always-on supply domain with the nets ``VDD`` and ``VSS``.
+It contains no power switch, isolation or level shifter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Width
+     - Pitch of each net
+   * - ``lra_unit``
+     - 59 vertical M9 straps of each net over the full core height, the
+       first VSS strap centred at x = 3.78 um and the first VDD strap at
+       x = 6.98 um
+     - 1.6 um
+     - 10.8 um
+   * - ``lra_tile``
+     - horizontal M6 straps across the core, VSS and VDD 0.096 um apart,
+       joined by the top's M7 straps every 10.8 um for each net
+     - 0.288 um
+     - 5.4 um
+
+The static drop may reach 3% of the supply on each rail, counted from the
+feed points on the M9 straps down to the cells. The drops of the two levels
+add, so the budget is shared. The tile takes 1% from its M6 pins down, and
+the top takes 2% from the M9 feed points down to its cells and the
+tiles' pins. Any drop in the chip's grid and bumps above the M9 straps is
+outside these 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Static drop reached
+     - Run
+   * - ``lra_tile``
+     - 1%
+     - 0.25% (1.77 mV)
+     - whole sign-off of ``lra_tile`` (run of 02:05)
+   * - ``lra_unit``
+     - 2%
+     - 1.29% on VDD (9.03 mV) and 1.34% on VSS (9.35 mV), worst beside
+       ``u_asc_ram``
+     - whole sign-off of ``lra_unit`` at commit f9590ea, on the top's layout
+       of 06:58
+
+The drop is computed at TT (0.7 V) with the power of the sign-off workload,
+which adds an assumed 3 mW for each SRAM to the power of its typical view
+and counts each tile at the power of its sign-off run. The top is fed
+at points every 50 um along each M9 strap (y = 7, 57, 107, 157 and 207 um),
+which stand for the bumps, whose pitch the SoC has not fixed. The chip must
+feed each M9 strap of both nets at least that densely, or the top's drop
+must be computed again with the real bump places.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Registers
+   * - ``core_clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - the tiles and all of the top but the ring node
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - the ring node and its shadow registers
+
+The two clocks are asynchronous, and all crossings between them lie inside
+the unit behind synchronizers, so the chip's constraints treat them as
+asynchronous. Both are timed with a 50% duty cycle, 35 ps of setup
+uncertainty and 8 ps of hold uncertainty, which must cover the jitter of the
+clocks at the unit's pins.
+
+The clock latency behind the ``core_clk`` and ``ring_clk`` pins at SS, TT
+and FF is given in the table under Hand-off views, and the timing models
+carry it as clock-tree groups. The chip's clock tree should balance the
+unit's clock pins by these groups, so that the unit's partners on the chip
+are clocked at about the time of the unit's registers.
+
+Counted flat from the ``core_clk`` port to every register of the top and the
+tiles, the insertion delay must stay within 595 ps and the skew within
+100 ps across the tile boundaries. ``make check-clock-flat`` on the top's
+layout of 06:58, with the netlists and SPEF of both levels, measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - SS
+     - 401.0
+     - 72.7
+   * - TT
+     - 309.4
+     - 62.5
+   * - FF
+     - 258.3
+     - 58.2
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``fill_valid``, ``fill_kind``, ``fill_data`` and ``fill_ready``
+     - ``core_clk``
+     - 500 ps
+     - 500 ps
+   * - ``res_ready`` and ``res_valid``, ``res_last``, ``res_data``
+     - ``core_clk``
+     - 555 ps
+     - 555 ps
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 300 ps
+     -
+   * - ``ring_in_valid``, ``ring_in_data`` and ``ring_out_valid``,
+       ``ring_out_data``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ns
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - ``core_clk``
+     - 445 ps
+     - 445 ps
+   * - ``scan_in[8]`` and ``scan_out[8]``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+
+These are the budgets of the functional mode, and all minimum delays are
+0 ps. In shift mode each port has 4 ns of the 10-ns period on each side,
+and ``core_rst_n`` is held high. The budgets assume a BUFx4_ASAP7_75t_R
+driving each input, the clock pins included, and a load of 10 fF on each
+output. The timing models give the arcs for other drivers and loads.
+
+Sign-off counts each budget from the clock's arrival at a reference register
+inside the unit, the register nearest the mean register arrival of the
+layout, whose arrival each stand-alone constraint file gives for its corner
+(Hand-off views). An input must therefore arrive no later than its input
+delay after the edge reaches that register, and must not change before it.
+Each output leaves the partner its output delay for its own path and setup,
+ending at the next edge as it reaches that register. The whole sign-off of
+``lra_unit`` found the port registers clocked within 12.4 ps of the
+reference at SS. A partner clocked by a tree that balances the unit by its
+clock-tree groups sees the edge at about the same time, and the budgets then
+apply to it as they stand. A partner clocked earlier, as early as the
+``core_clk`` port, launches its outputs into the unit earlier. That eases
+their setup and shortens their hold by the difference, which the chip must
+make up with delay on those inputs.
+
+Design review S3 counts the result outputs and ``fill_ready`` from the edge
+at the ``core_clk`` port instead, which is tighter by the insertion delay of
+the unit's registers. The results must be valid 1,111 − 35 − 555 = 521 ps
+after that edge, and ``fill_ready`` 1,111 − 35 − 500 = 576 ps after it. With
+both met, a receiver whose registers see the edge no earlier than the
+``core_clk`` port keeps its full budget (555 ps on the L2 side, 500 ps at
+the router) for its path and setup, whatever the latency inside the unit.
+The L2 side and the router must therefore clock their receiving registers
+no earlier than the edge reaches the ``core_clk`` port.
+``make check-clock-flat`` on the top's layout of 06:58 measured at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Registers clocked at
+     - Valid at the pins
+     - Slack
+   * - results (130 registers)
+     - 330.9 to 334.2 ps
+     - 519.5 ps
+     - +1.5 ps
+   * - ``fill_ready``
+     - 335.4 ps
+     - 545.3 ps
+     - +30.7 ps
+
+Flat timing takes its reference as the mean arrival over every register of
+both levels, which lies later than the reference of the hand-off constraints
+(Estimates and model limits). Against it the result outputs miss hold by
+8.5 ps at FF at 106 outputs (``make check-flat-timing``, held in the pending
+list), while sign-off's hold at the same outputs passes. A result receiver
+clocked as late as that mean needs as much delay on its path.
+
+Resets
+------
+
+Both resets are active low, and each reaches a two-flop synchronizer in its
+own domain. While a clock runs, its reset must be asserted and released by a
+register of the SoC's reset controller on that clock, inside its input delay
+under Port budgets. Asynchronous assertion is allowed only while that clock
+is stopped, as at power-on. ``core_rst_n`` gates ``fill_ready`` and
+``res_valid``, and ``ring_rst_n`` gates ``ring_out_valid``, through
+combinational paths that are timed as ordinary paths, so a reset within its
+input delay changes these outputs only where the partners' timing allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - ``core_clk`` cycles
+     - ``ring_clk`` cycles
+   * - ``core_rst_n``
+     - 80 ns
+     - 72
+     - 8
+   * - ``ring_rst_n``
+     - 40 ns
+     - 36
+     - 4
+
+Both clocks must run for the whole minimum length of either reset, which
+covers the synchronizers, handshakes and pipelines that the reset clears
+(Barreleye-LRA specification, section Clocks, resets and test). No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After the release
+   * - ``core_rst_n`` alone
+     - ``fill_ready`` and ``res_valid`` fall at once. The running job is
+       abandoned with the beats already taken, so its result beats end
+       without ``res_last``. The ring node goes on forwarding beats and
+       answering reads. Writes to the node are dropped and set
+       write_dropped, apart from writes to STATUS. The shadow registers keep
+       their values, and a pending copy request is cleared.
+     - The core accepts a copy request from the third rising edge of
+       ``core_clk``, and the ring node takes writes from the third or fourth
+       rising edge of ``ring_clk``. Writes before then are dropped.
+       ``fill_ready`` stays low until a new start write starts a job with
+       the shadow registers' values, and the fill source then begins again
+       with that job's first beat. The abandoned job is never restarted.
+   * - ``ring_rst_n`` alone
+     - ``ring_out_valid`` falls at once. Beats on ``ring_in`` are discarded,
+       including those for other nodes. The shadow registers return to their
+       reset values and a pending copy request is withdrawn. A running job
+       goes on. A copy that the core has made or has already seen stands,
+       with the values written before the reset.
+     - The node takes ring beats from the third rising edge of ``ring_clk``,
+       and the beats at the first and second edges are discarded. The
+       shadow registers read their reset values.
+   * - Both
+     - Each reset has the effects above. The testbench's run both_reset
+       asserts them within one ``ring_clk`` cycle of each other, each for
+       its minimum length.
+     - The rules of both rows above apply. Every register reads its reset
+       value, and ``fill_ready`` stays low until a job is started through
+       the ring.
+   * - Power-on
+     - Both resets may be asserted asynchronously while the clocks are
+       stopped. Once the clocks run, each must stay asserted for its minimum
+       length.
+     - As for both resets.
+
+Stream and ring partners
+------------------------
 
 The fill source must send each job's beats in the job beat order. Any other
 order can stop the job, because a beat that waits for its bank blocks the
@@ -155,11 +485,170 @@ beats behind it. The unit reaches its full rate (one block per tile per
 cycle) only with the fill stream always valid and at least 129 row groups
 per set. The result receiver may stall for any time without loss.
 
-Test
+The register ring carries one beat per ``ring_clk`` cycle without flow
+control. The unit is node 5 and passes each beat on with one ``ring_clk``
+cycle of latency. A write that reaches it while a copy is pending is
+dropped, so the ring's master must poll STATUS before it writes again.
+
+Scan
 ----
 
-Scan chains 0 to 7 run on ``core_clk`` and each passes through one tile's
-four chains. Chain 8 runs on ``ring_clk``. Shift at 10 ns with ``scan_en``
-and ``test_mode`` at 1. The flip-flops of ASAP7's scan cells have only an
-inverted output, so each chain inverts the data once per flip-flop. The
-reset synchronizers are not on a chain.
+Scan is full. Every flip-flop of both levels but the reset synchronizers is
+an ASAP7 scan flip-flop on a chain, each chain stays within one clock domain,
+and there are no lockup latches. The chains are shifted as follows:
+
+1. ``core_rst_n`` is held high, as the shift constraints assume, and
+   ``ring_rst_n`` is held high as well.
+2. Both clocks run at 10 ns (100 MHz). Their phase is free, because no chain
+   crosses between them.
+3. ``test_mode`` is set to 1, which opens every clock gate, and ``scan_en``
+   is set to 1.
+4. Each rising edge of a chain's clock moves the chain by one flip-flop,
+   from ``scan_in[k]`` toward ``scan_out[k]``.
+5. ``scan_en`` and ``test_mode`` return to 0 for functional operation.
+
+The scan flip-flops (SDFH) have only an inverted output, and each drives the
+next one from it, so a chain of an odd number of flip-flops returns its data
+inverted. Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode
+and so times no change of either. The timing models carry their arcs, and
+the chip times such a change against its test clock. The modes are
+functional and scan shift. No capture mode is constrained, and no test
+patterns are part of the hand-off.
+
+The placed top has nine chains. Core chain *k* enters tile *k* from
+``scan_in[k]``, runs through the tile's chains 0 to 3 in turn and then
+through a strip of the top's flip-flops to ``scan_out[k]`` on the south
+edge. The chains of the signed-off tile hold 1,804, 1,804, 1,804 and 1,802
+flip-flops, 7,214 in all. The lengths below are those of the top's layout
+of 06:58, as its placement stitched the chains, and
+``make check-scan-unit CHECK_STAGE=final`` shifted all nine chains of the final
+netlists with no bit wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Runs through
+     - Flip-flops
+   * - 0
+     - ``core_clk``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``u_tile0``, then 902 of the top
+     - 8,116
+   * - 1
+     - ``core_clk``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``u_tile1``, then 902 of the top
+     - 8,116
+   * - 2
+     - ``core_clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``u_tile2``, then 902 of the top
+     - 8,116
+   * - 3
+     - ``core_clk``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``u_tile3``, then 902 of the top
+     - 8,116
+   * - 4
+     - ``core_clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``u_tile4``, then 903 of the top
+     - 8,117
+   * - 5
+     - ``core_clk``
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``u_tile5``, then 902 of the top
+     - 8,116
+   * - 6
+     - ``core_clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``u_tile6``, then 902 of the top
+     - 8,116
+   * - 7
+     - ``core_clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``u_tile7``, then 898 of the top
+     - 8,112
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]`` (west edge)
+     - the ring node
+     - 84
+
+Clock gates and test mode
+-------------------------
+
+Clock gates are ASAP7 integrated clock-gating cells behind the wrapper
+``lra_clock_gate``, with ``test_mode`` on the test enable of each. The top
+holds eight root gates, ``u_tile_cg0`` to ``u_tile_cg7``, one in front of
+each tile's clock pin, placed in one row four rows above the ``core_clk``
+pin. Each tile holds 76 local gates on its stage groups and register files.
+The top's own registers are not gated.
+
+A root gate is open while a job is active, while the synchronized core reset
+is asserted and for four ``core_clk`` cycles after its release, so that a
+gated tile still sees its reset. A local gate is open while its stage has
+work and while the tile's registered reset is asserted. With ``test_mode``
+at 1 all gates are open whatever their enables, which the shift needs because
+the enables are not held while the chains move. In functional operation
+``test_mode`` must be held at 0, as the functional constraints assume.
+
+Between jobs the root gates are closed, so the 57,712 registers of the eight
+tiles see no clock edge, while the top's registers, the trunk up to the root
+gates and the SRAM clock pins keep running. ``make check-idle-power`` on the
+final netlists of the top's layout of 06:58 measured the idle standard-cell
+power at 12.1% of full load (12.21 against 100.66 mW at TT), against the
+limit of 15%. The figure rests on the following:
+
+* Idle is the last 200 ``core_clk`` cycles (222 ns) of the testbench's
+  workload run, after the job has ended and STATUS reads idle, with the
+  clock running, both resets released and ``scan_en`` and ``test_mode``
+  at 0.
+* Full load is the same run from its first to its last result beat (batch
+  mode, three sets of 129 row groups, adapter on).
+* Both windows are simulated on the final netlists without cell delays, so
+  glitches are not counted, and their power is computed at TT with the
+  flow's SPEF of both levels.
+* Only standard cells are counted, so the SRAMs and the 3 mW assumed for
+  each are left out of both windows.
+
+The idle and full-load power reports of both levels, with the split by
+level, group and supply, are described in the Physical design document
+(Power) and built by ``make power-reports``. They count each SRAM at the
+assumed 3 mW in place of its typical view.
+
+Estimates and model limits
+--------------------------
+
+* The SRAMs are fakeram macros with a typical-only timing view and no
+  layout. Every path into or out of an SRAM is timed from that view (see
+  Hand-off views), so the top's setup and hold slack, the flat timing and
+  any arc of the timing models that passes an SRAM are estimates. The GDS
+  holds the SRAMs as empty cells, and DRC and LVS take them as their LEF
+  pins.
+* Each SRAM counts in the power with what its typical view gives and an
+  assumed 3 mW. The unit's power at TT and the top's static drop rest on
+  both and are estimates.
+* The top's drop is computed with ideal feed points every 50 um along the
+  M9 straps, in place of bumps not yet placed. The tiles count in it at the
+  power of their sign-off run, and the tile's drop is computed alone from
+  its M6 pins. The two drops are added, not solved together. Only
+  the static drop is checked, and current density is not judged.
+* The kit gives one extraction model and no RC corners, so one SPEF serves
+  SS, TT and FF, in the hand-off views and in sign-off alike.
+* On-chip variation is a flat derate of 5% on the cells, and the SRAMs take
+  the wider derate given under Hand-off views.
+* Power comes from simulation without cell delays, so glitch power is left
+  out of all power figures.
+* The top's view counts each tile by its clock pin, and flat timing counts
+  every tile register. The two references of the port budgets therefore
+  differ by about 100 ps at SS and 35 ps at FF, and the flow times the core
+  inputs against the later one as well.
+* ASAP7 has no LVS deck and no antenna rules. The GDS's metal and vias are
+  traced to the cells' and tiles' pins, and no device is extracted. The DRC
+  deck ran on 36 of the tile's 72 windows of 10 um and on 282 of the top's
+  1,408, and its markers fall in rules that stock blocks break too and are
+  not judged.
