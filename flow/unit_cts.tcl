@@ -19,6 +19,7 @@ set_dont_use $dont_use_cells
 read_db $build/place.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

@@ -5,9 +5,8 @@ set build $::env(BUILD)
 read_db $build/pdn.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-# The tree will run on M5, which has well under the platform's clock wire
-# resistance of about 51 ohm/um.
-set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hook after_sdc
 
@@ -70,7 +69,10 @@ foreach inst [$block getInsts] {
 }
 puts "broadcast repeaters: [llength $repeaters] placed toward their tile pins"
 
-global_placement -timing_driven -density $place_density
+# Placement weights the late nets but keeps none of its trial buffers. Kept,
+# they were 28,561 BUFx2 and BUFx3 cells, half the top's placed cells, with
+# repeaters every 25 to 35 um on the arms and buses.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 foreach inst $repeaters {
   $inst setPlacementStatus PLACED
 }

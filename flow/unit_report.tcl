@@ -8,7 +8,8 @@ file mkdir $reports
 read_db $build/$stage.odb
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports

@@ -15,6 +15,7 @@ set pin_edge bottom
 set pin_layers {M4 M5}
 
 set signal_layers M2-M7
+
 set clock_layers M4-M7
 set supply_pin_layer M9
 set top_routing_layer M7
@@ -25,6 +26,11 @@ set row_min_width 5.0
 set macro_halo 1.0
 
 set place_density 0.60
+
+# Repair before routing prices signal wires as M4 and M5, not at the kit's
+# mean of M2 and M3, because the nets that it buffers cross a tile row or an
+# arm and the router puts them on M4 to M7.
+set signal_wire_layers {M4 M5}
 
 # SRAM pins lie on the west edge, so MY turns them east; nothing may rotate
 set macro_orientations {lra_tile {R0 MX} fakeram* {R0 MY}}
@@ -69,6 +75,7 @@ set trunk_delay_cell BUFx4_ASAP7_75t_L
 set root_gate_rows 4
 set root_gate_pitch 2.16
 set root_gate_order {0 4 1 5 2 6 3 7}
+
 
 # Margins in ps. Hold into the SRAM pins needs about 50 ps at FF, which the
 # hold repair reaches through the SRAMs' 10% derate and this margin.
