@@ -79,8 +79,11 @@ test: model-check check-assertions
 	exit $$status
 
 # The tile must pass its own run first, since the top's run checks it.
+# SIGNOFF_FLAGS passes --record or --release to both whole runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) finish-tile views-tile signoff-tile
 	$(MAKE) finish-unit signoff-unit
-	$(MAKE) checks CHECK_STAGE=final XCHECK_STAGE=final
-	$(MAKE) power-reports
+	status=0; $(MAKE) -k checks CHECK_STAGE=final XCHECK_STAGE=final || status=1; \
+	  $(MAKE) power-reports || status=1; exit $$status

@@ -114,7 +114,7 @@ $(TILE_PLACE_VIEWS)/lra_tile.lef: $(TILE)/place_views.sum
 
 # Whole sign-off by default. ONLY=group,check runs a part into a folder of its own.
 signoff-tile: $(TILE)/final.gds
-	signoff run signoff/lra_tile.toml -j $(THREADS) \
+	signoff run signoff/lra_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/lra_tile.$(subst $(comma),-,$(ONLY)))
 
 # equivalence of the placed netlist with the RTL

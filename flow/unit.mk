@@ -157,5 +157,5 @@ $(UNIT)/final.gds: $(UNIT)/gds.sum
 
 # Whole sign-off by default. ONLY=group,check runs a part into a folder of its own.
 signoff-unit: $(UNIT)/final.gds
-	signoff run signoff/lra_unit.toml -j $(THREADS) \
+	signoff run signoff/lra_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/lra_unit.$(subst $(comma),-,$(ONLY)))
