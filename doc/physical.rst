@@ -523,13 +523,16 @@ repeater and the wire from the repeater to its four tiles then share the
 distance, and neither exceeds the reach of one period. Left to the placer,
 the repeaters gather in the column, next to their sources.
 
-Global placement is timing-driven with a target density of 0.60. The scan
-chains are stitched next, every port gets a buffer, and the design rules are
-repaired. Setup is repaired at this stage already, because most paths of the
-top cross an arm or a tile row and the buffers of the rule repair are too
-weak for such distances. Detailed placement follows. Signals route on M2 to
-M7, and clock nets that reach no register on M4 to M7. Wires are estimated
-with the kit's mean values for signals and with M5 for the clock.
+Global placement is timing-driven with a target density of 0.60. It weights
+the late nets but keeps none of the buffers that it tries on the way, which
+were half the top's placed cells when it kept them (see Cell census). The
+scan chains are stitched next, every port gets a buffer, and the design
+rules are repaired. Setup is repaired at this stage already, because most
+paths of the top cross an arm or a tile row and the buffers of the rule
+repair are too weak for such distances. Detailed placement follows. Signals
+route on M2 to M7, and clock nets that reach no register on M4 to M7. Before
+routing, signal wires are estimated as M4 and M5, where the router puts the
+long nets that the repair buffers, and clock wires as M5.
 
 Scan
 ~~~~
@@ -579,13 +582,27 @@ registers at their pins.
 Flat timing takes its port reference, the mean register arrival, over every
 register of the top and the tiles, where the top's view counts each tile by
 its pin. On the routed top that reference came about 100 ps later at SS and
-35 ps later at FF than in the view. Once the tree stands, the flow
-constraints therefore let the core inputs arrive 100 ps later than their
-budgets, so that the repair after the tree sees what flat timing sees. The
-stream and scan outputs are held 20 ps longer than their budgets ask, on
-top of the flow's hold margin. A longer hold left the repair unable to meet
-the stream outputs' budget from the clock port as well, because every
-delay cell that holds an output at FF adds about twice its delay at SS.
+30 ps later at FF than in the view. Once the tree stands, the flow
+constraints therefore let the stream inputs arrive 100 ps later than their
+budgets, so that the repair after the tree sees what flat timing sees.
+``core_rst_n`` arrives 40 ps later only, because it also reaches
+``res_valid`` and ``fill_ready`` through the handshake gates, and the full
+offset left that port-to-port path no window between setup and hold. The
+stream outputs are held 30 ps and the scan outputs 20 ps longer than their
+budgets ask, on top of the flow's hold margin, and the budgets counted from
+the clock port keep 10 ps in hand.
+
+The two checks on the result outputs pull against each other. The tile
+registers, which set the flat reference, are reached through up to 400 um
+of trunk, whose wire delay is the same at every corner, while the result
+registers are reached mostly through cells. The reference therefore comes
+about 45 ps after the result registers at SS and still about 40 ps after
+them at FF, where the output paths are some 40% faster, and every delay cell
+that holds an output at FF adds about twice its delay at SS. A trunk on M6 and M7 with wide wires and a trunk of explicit
+``BUFx24`` stages were both tried and brought the tile pins no earlier
+(about 0.45 ps per micron either way, run record of the clock trunk). The
+outputs meet S3 from the clock port and miss flat hold at FF, which stands
+open in the pending list with its figure.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -622,6 +639,147 @@ Five of the six failing endpoints are the ``scan_en`` pins of the tiles. The
 flow's constraints leave ``scan_en`` free so that shift paths get hold
 repair, and so time it against the 1.111-ns clock, which it never meets in
 use. The sixth is a path of 33 logic levels inside the top.
+
+Cell census
+~~~~~~~~~~~
+
+``make census-tile`` and ``make census-unit`` count the placed cells of a
+level by class, at any stage (``CENSUS_STAGE``), and the top's repair
+buffers by the net group of the driver that they serve. Placed cells are all
+instances but taps, end caps, fill, tiles and SRAMs, as sign-off counts
+them. The figures below are from the final layouts of ``make signoff`` at
+commit f169103.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``lra_tile``
+     - ``lra_unit``
+   * - Logic from synthesis, and rebuilt by setup repair
+     - 13,358
+     - 19,062
+   * - Tie cells
+     - 0
+     - 12
+   * - Flip-flops
+     - 7,214
+     - 7,303
+   * - Clock gates
+     - 76
+     - 8
+   * - Clock tree
+     - 367
+     - 386
+   * - Hold buffers
+     - 4,733
+     - 3,042
+   * - Port buffers
+     - 671
+     - 480
+   * - Repair buffers
+     - 770
+     - 18,530
+   * - Placed cells
+     - 27,189
+     - 48,823
+   * - Taps and end caps
+     - 856
+     - 8,415
+
+The requirements estimate about 206,000 placed cells for the unit, 24,000
+for each tile and 14,000 for the top. The flat design has 8 × 27,189 +
+48,823 = 266,335. The tile holds 32 lanes, the most that the requirements
+accept, in 20,699 synthesized cells, and its 4,733 hold buffers sit mostly
+on the scan paths (flip-flop output straight into the next scan input,
+timed because the flow leaves ``scan_en`` free) and on the input registers,
+which are clocked up to 20 ps after the mean arrival that the input budgets
+count from. The top's own logic is larger than planned because of the
+2,048-bit u store and the fill holding registers (26,220 synthesized cells),
+and it carries 18,530 repair buffers on nets that cross a tile row or an
+arm.
+
+The top's repair buffers by net group, on the final layout, are below. Far
+is the distance from the driver to its farthest load, and spacing that
+distance over the stages on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net group
+     - Nets
+     - Buffers
+     - Far (um)
+     - Spacing (um)
+   * - Tile results to the drain
+     - 904
+     - 3,770
+     - 403
+     - 45
+   * - Activation arms, repeaters to tiles
+     - 544
+     - 3,983
+     - 238
+     - 30
+   * - Activation arms, column to repeaters
+     - 277
+     - 1,275
+     - 207
+     - 41
+   * - Weight bus, repeaters to tiles
+     - 273
+     - 1,998
+     - 238
+     - 34
+   * - Weight bus, column to repeaters
+     - 143
+     - 622
+     - 229
+     - 46
+   * - Adapter bus
+     - 80
+     - 1,504
+     - 418
+     - 46
+   * - Tile A·x and credits
+     - 271
+     - 1,306
+     - 452
+     - 45
+   * - ``scan_en`` tree
+     - 1
+     - 314
+     - 437
+     - 44
+   * - ``test_mode`` tree
+     - 1
+     - 30
+     - 437
+     - 34
+   * - Reset trees
+     - 5
+     - 55
+     - 368
+     - 28
+   * - Other
+     - 1,303
+     - 3,045
+     - 255
+     - 42
+
+Timing-driven global placement used to keep the buffers that it tries
+between its rounds. They were 28,561 ``BUFx2`` and ``BUFx3`` cells, every 25
+to 35 um along the arms and buses, and the adapter bus to ``u_tile3`` ran
+through fourteen of them. Placement now keeps none, and the repair before
+routing prices long nets as M4 and M5 rather than at the kit's mean of M2
+and M3. The placed top went from 60,301 to 45,383 cells, the routed top from
+57,841 to 48,823, and its repair buffers from 27,804 to 18,530, with the
+``scan_en`` tree down from 866 buffers to 314. The remaining repeaters stand
+about 30 to 46 um apart, mostly ``BUFx3`` and ``BUFx4``, which is what the
+design-rule repair sets for slew and load at SS. Neither barring the
+buffers up to ``BUFx5`` during that repair nor a 200-um wire limit changed
+their number (18,097 and 18,606 against 18,407 on the same placement), so
+they stand.
 
 Power
 -----
