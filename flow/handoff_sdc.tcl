@@ -16,17 +16,32 @@ if {$resolving} {
   set_propagated_clock [all_clocks]
 }
 
-# worst path of a port, as {slack crpr} in ps
+# Worst slack of a port and the clock path pessimism credit that gives the
+# same worst slack without a reference pin, as {slack credit} in ps, the
+# credit signed as the timer signs it (negative at hold). Paths of one port
+# can share different lengths of clock path with the reference register, or
+# none (from an input), so the credit is taken over the port's worst paths,
+# not from the worst one alone.
 proc port_path {port side} {
   set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
   set worst {}
-  foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 1] {
+  set bare {}
+  foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 200 \
+                  -endpoint_path_count 200] {
     set slack [get_property $path slack]
-    if {![llength $worst] || $slack < [lindex $worst 0]} {
-      set worst [list $slack [expr {[$path crpr] * 1e12}]]
+    set without [expr {$slack - abs([$path crpr]) * 1e12}]
+    if {![llength $worst] || $slack < $worst} {
+      set worst $slack
+    }
+    if {![llength $bare] || $without < $bare} {
+      set bare $without
     }
   }
-  return $worst
+  if {![llength $worst]} {
+    return {}
+  }
+  set credit [expr {$worst - $bare}]
+  list $worst [expr {$side eq "max" ? $credit : -$credit}]
 }
 
 # slack summary
