@@ -15,7 +15,11 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts
 into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
 session logs and constraint comparisons into ``build/handoff/logs``. Each
-file name begins with its level (``LEVEL`` below).
+file name begins with its level (``LEVEL`` below). The views of this
+release were built by ``make handoff`` in the clean build of commit f169103,
+right after its ``make signoff``, with the stand-alone constraint writer of
+commit ce71739, in 1 min 31 s at two threads, and all twelve stand-alone
+constraint files passed their comparison.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +82,8 @@ timing needs nothing more. A clock tree builder reads the groups as the
 insertion delay behind the pin when it balances the pin against other
 sinks, and ``report_clock_latency -include_internal_latency`` and
 ``report_clock_skew -include_internal_latency`` add them to the latency at
-the pin. The views carry these rising-edge figures at a transition of 0 ps.
+the pin. The views of this release carry these rising-edge figures at a
+transition of 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +97,13 @@ the pin. The views carry these rising-edge figures at a transition of 0 ps.
      - 101.5 / 138.2
      - 83.1 / 116.1
    * - ``lra_unit`` ``core_clk``
-     - 309.4 / 404.3
-     - 234.0 / 312.4
-     - 190.7 / 261.3
+     - 323.7 / 428.3
+     - 245.2 / 325.7
+     - 200.1 / 268.0
    * - ``lra_unit`` ``ring_clk``
-     - 46.6 / 52.7
-     - 35.9 / 40.9
-     - 30.1 / 34.6
+     - 48.8 / 55.4
+     - 37.8 / 42.9
+     - 31.9 / 36.3
 
 The timing model cannot keep exceptions that end at pins inside the block,
 so the top's model gives ``core_rst_n`` setup and hold arcs against
@@ -114,7 +119,11 @@ the common constraints inline, sources no file and sets the clocks
 propagated. With a reference pin the timer also removes the pessimism of
 the clock path that a port's register shares with the reference register,
 up to 37 ps at the top's outputs at SS. A number shares no clock path, so
-each output delay carries that credit as well, by group of ports.
+each output delay carries that credit as well, by group of ports. The
+credit of a port is taken over its worst paths, since one output can be
+reached both from a register, which shares clock path with the reference,
+and from an input port, which shares none (``ring_rst_n`` to
+``ring_out_valid``).
 
 ``make handoff`` reads each copy into a fresh session with the final
 netlist and SPEF at its corner and compares it with the project's
@@ -238,13 +247,12 @@ outside these 3%.
    * - ``lra_tile``
      - 1%
      - 0.25% (1.77 mV)
-     - whole sign-off of ``lra_tile`` (run of 02:05)
+     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit f169103
    * - ``lra_unit``
      - 2%
-     - 1.29% on VDD (9.03 mV) and 1.34% on VSS (9.35 mV), worst beside
-       ``u_asc_ram``
-     - whole sign-off of ``lra_unit`` at commit f9590ea, on the top's layout
-       of 06:58
+     - 1.62% on VDD (11.4 mV) and 1.46% on VSS (10.2 mV), worst in the
+       middle of the column
+     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit f169103
 
 The drop is computed at TT (0.7 V) with the power of the sign-off workload,
 which adds an assumed 3 mW for each SRAM to the power of its typical view
@@ -287,8 +295,9 @@ are clocked at about the time of the unit's registers.
 
 Counted flat from the ``core_clk`` port to every register of the top and the
 tiles, the insertion delay must stay within 595 ps and the skew within
-100 ps across the tile boundaries. ``make check-clock-flat`` on the top's
-layout of 06:58, with the netlists and SPEF of both levels, measured:
+100 ps across the tile boundaries. ``make check-clock-flat`` in ``make
+signoff`` at commit f169103, with the netlists and SPEF of both levels,
+measured:
 
 .. list-table::
    :header-rows: 1
@@ -297,14 +306,14 @@ layout of 06:58, with the netlists and SPEF of both levels, measured:
      - Insertion (ps)
      - Skew (ps)
    * - SS
-     - 401.0
-     - 72.7
+     - 425.3
+     - 85.2
    * - TT
-     - 309.4
-     - 62.5
+     - 323.0
+     - 66.5
    * - FF
-     - 258.3
-     - 58.2
+     - 265.3
+     - 56.4
 
 Port budgets
 ~~~~~~~~~~~~
@@ -359,7 +368,7 @@ layout, whose arrival each stand-alone constraint file gives for its corner
 delay after the edge reaches that register, and must not change before it.
 Each output leaves the partner its output delay for its own path and setup,
 ending at the next edge as it reaches that register. The whole sign-off of
-``lra_unit`` found the port registers clocked within 12.4 ps of the
+``lra_unit`` found the port registers clocked within 8.2 ps of the
 reference at SS. A partner clocked by a tree that balances the unit by its
 clock-tree groups sees the edge at about the same time, and the budgets then
 apply to it as they stand. A partner clocked earlier, as early as the
@@ -376,7 +385,8 @@ both met, a receiver whose registers see the edge no earlier than the
 the router) for its path and setup, whatever the latency inside the unit.
 The L2 side and the router must therefore clock their receiving registers
 no earlier than the edge reaches the ``core_clk`` port.
-``make check-clock-flat`` on the top's layout of 06:58 measured at SS:
+``make check-clock-flat`` in ``make signoff`` at commit f169103 measured at
+SS:
 
 .. list-table::
    :header-rows: 1
@@ -386,18 +396,18 @@ no earlier than the edge reaches the ``core_clk`` port.
      - Valid at the pins
      - Slack
    * - results (130 registers)
-     - 330.9 to 334.2 ps
-     - 519.5 ps
-     - +1.5 ps
+     - 343.7 to 348.3 ps
+     - 510.6 ps
+     - +10.4 ps
    * - ``fill_ready``
-     - 335.4 ps
-     - 545.3 ps
-     - +30.7 ps
+     - 345.2 ps
+     - 545.0 ps
+     - +31.0 ps
 
 Flat timing takes its reference as the mean arrival over every register of
 both levels, which lies later than the reference of the hand-off constraints
 (Estimates and model limits). Against it the result outputs miss hold by
-8.5 ps at FF at 106 outputs (``make check-flat-timing``, held in the pending
+19.5 ps at FF at 131 outputs (``make check-flat-timing``, held in the pending
 list), while sign-off's hold at the same outputs passes. A result receiver
 clocked as late as that mean needs as much delay on its path.
 
@@ -520,7 +530,8 @@ The placed top has nine chains. Core chain *k* enters tile *k* from
 through a strip of the top's flip-flops to ``scan_out[k]`` on the south
 edge. The chains of the signed-off tile hold 1,804, 1,804, 1,804 and 1,802
 flip-flops, 7,214 in all. The lengths below are those of the top's layout
-of 06:58, as its placement stitched the chains, and
+built by ``make signoff`` at commit f169103, as its placement stitched the
+chains, and
 ``make check-scan-unit CHECK_STAGE=final`` shifted all nine chains of the final
 netlists with no bit wrong.
 
