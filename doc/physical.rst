@@ -607,10 +607,10 @@ open in the pending list with its figure.
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The figures are from the placement of the synthesized netlist above, at SS
-with ideal clocks and estimated wires. The tiles are timed by the Liberty
-model of the placed tile and the SRAMs by their typical-only model with a
-10% derate, so the figures are estimates.
+The figures are from the placement of ``make signoff`` at commit f169103
+(``make report-unit``), at SS with ideal clocks and estimated wires. The
+tiles are timed by the Liberty model of the routed tile and the SRAMs by
+their typical-only model with a 10% derate, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -619,26 +619,20 @@ model of the placed tile and the SRAMs by their typical-only model with a
    * - Figure
      - Value
    * - Cells (with port buffers and repairs, without taps)
-     - 64,505
+     - 45,371
    * - Cell area
-     - 7,628.0 um²
+     - 6,645.8 um²
    * - Utilization (cells, SRAMs and tiles over the core)
-     - 56.9%
+     - 56.2%
    * - LVT share of the cells
-     - 11.9%
+     - 4.1%
    * - Worst setup slack, all paths
-     - −54.2 ps (``scan_en`` into ``u_tile0``)
-   * - Total negative slack
-     - −123.4 ps
-   * - Worst setup slack, paths from ``scan_en`` and ``test_mode`` left out
-     - −19.4 ps (``u_adapter.queue_count[9]``)
-   * - Global route
-     - no overflow, 13.7% of the tracks of M2 to M7
+     - +44.6 ps
+   * - Worst hold slack at the placement
+     - +4.4 ps
 
-Five of the six failing endpoints are the ``scan_en`` pins of the tiles. The
-flow's constraints leave ``scan_en`` free so that shift paths get hold
-repair, and so time it against the 1.111-ns clock, which it never meets in
-use. The sixth is a path of 33 logic levels inside the top.
+The placement of the layout of 06:58, which kept the placer's trial
+buffers, had 60,301 cells (Cell census).
 
 Cell census
 ~~~~~~~~~~~

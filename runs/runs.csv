@@ -21,3 +21,7 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 06:40,lra_unit,cts,-0.0087,-0.377,-0.0365,,,135112.0,,stopped after the tree: core inputs timed 100 ps later already in synthesis and placement moved the top registers to 385 ps; hold at the outputs and the port-clock budget could not both be met
 2026-12-25 06:58,lra_unit,final,-0.0650,-0.087,0.0002,0,0,135112.0,57.0,inputs 100 ps later after the tree only; WNS and hold by the flow constraints (core_rst_n to res_valid at +100 ps); flat setup passes; flat hold -8.5 ps at res_data; S3 +1.5 ps; flat skew 72.7 ps
 2026-12-25 09:13,lra_unit,signoff,0.0576,0.000,0.0132,0,0,135112.0,56.8,SIGNOFF PASS with --record on the layout of 06:58; the run of 07:04 failed only crossings on a stale shift-mode reset entry
+2026-12-25 10:20,lra_unit,final,-0.0073,-0.0073,-0.0233,0,,135112.0,,scratch build: clock trunks on M6 and M7 with a double-width rule and the tile gates on the root net; tile registers later (400 to 444 ps SS); flat hold -23.3 ps; S3 +5.6 ps
+2026-12-25 10:45,lra_unit,final,-0.0100,-0.0100,-0.0258,0,0,135112.0,,scratch build: tile branches rebuilt as BUFx24 chains of at most 120 um; 0.45 ps/um as before; flat skew 102.5 ps (fail); flat hold -38.5 ps
+2026-12-25 10:53,lra_unit,final,-0.0091,-0.0091,-0.0244,0,,135112.0,,scratch build: signed-off tree on a placement that keeps no trial buffers; 49,421 placed cells (57,841); flat hold -11.9 ps; S3 +4.6 ps; core_rst_n to res_valid hold -24.4 ps in the flow's view
+2026-12-25 11:08,lra_unit,final,0.0004,0.000,-0.0214,0,0,135112.0,56.7,scratch build: flow outputs held 30 ps, port-clock budgets 10 ps in hand, core_rst_n 40 ps later; 48,823 placed cells; S3 +10.4 ps; flat hold -19.5 ps; sign-off slack passes (hold +12.9 ps FF)
