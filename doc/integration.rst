@@ -609,10 +609,10 @@ the enables are not held while the chains move. In functional operation
 
 Between jobs the root gates are closed, so the 57,712 registers of the eight
 tiles see no clock edge, while the top's registers, the trunk up to the root
-gates and the SRAM clock pins keep running. ``make check-idle-power`` on the
-final netlists of the top's layout of 06:58 measured the idle standard-cell
-power at 12.1% of full load (12.21 against 100.66 mW at TT), against the
-limit of 15%. The figure rests on the following:
+gates and the SRAM clock pins keep running. ``make check-idle-power`` in ``make
+signoff`` at commit f169103 measured the idle standard-cell power on the
+final netlists at 12.6% of full load (12.64 against 99.97 mW at TT), against
+the limit of 15%. The figure rests on the following:
 
 * Idle is the last 200 ``core_clk`` cycles (222 ns) of the testbench's
   workload run, after the job has ended and STATUS reads idle, with the

@@ -819,42 +819,42 @@ estimates.
      - Full load
      - Idle
    * - Standard cells
-     - 100.66 mW
-     - 12.20 mW
+     - 99.97 mW
+     - 12.64 mW
    * - Eight tiles together (8.43 mW each at full load)
-     - 67.43 mW
+     - 67.44 mW
      - 0.09 mW
    * - Top's own cells
-     - 33.23 mW
-     - 12.12 mW
+     - 32.53 mW
+     - 12.55 mW
    * - Clock tree (buffers, inverters and clock gates)
-     - 14.26 mW
-     - 3.76 mW
+     - 14.40 mW
+     - 3.88 mW
    * - Registers
-     - 36.78 mW
-     - 7.93 mW
+     - 37.52 mW
+     - 8.15 mW
    * - Combinational logic
-     - 49.62 mW
-     - 0.52 mW
+     - 48.06 mW
+     - 0.61 mW
    * - SRAMs at 3 mW each (estimate)
      - 30.00 mW
      - 30.00 mW
    * - Total
-     - 130.66 mW
-     - 42.20 mW
+     - 129.97 mW
+     - 42.64 mW
    * - VDD current
-     - 186.7 mA
-     - 60.3 mA
+     - 185.7 mA
+     - 60.9 mA
 
-Idle standard-cell power is 12.1% of full-load power, against the limit of
+Idle standard-cell power is 12.6% of full-load power, against the limit of
 15%. In the idle window the root gates ``u_tile_cg0`` to ``u_tile_cg7`` hold
 every tile's clock, so each tile draws only its leakage (11 uW). Nearly all
-of the idle power is the top's own: its clock tree (3.74 mW) and the clock
-pins of its 7,303 registers (7.91 mW). At full load the unit draws about a
+of the idle power is the top's own: its clock tree (3.86 mW) and the clock
+pins of its 7,303 registers (8.13 mW). At full load the unit draws about a
 third of the 375 mW for which the power grid is sized.
 
-The figures are from ``make power-reports`` of 2026-12-25, 10:08 to 10:34
-UTC, on the final layouts in ``build/lra_unit`` and ``build/lra_tile``. It
+The figures are from ``make power-reports`` in ``make signoff`` on a clean
+checkout of commit f169103, on that run's final layouts of both levels. It
 writes a report for each window (``full_load.txt`` and ``idle.txt``) and a
 summary (``summary.txt``) to ``build/power``. Each report splits the power
 by level, with every tile on its own, by group, into internal, switching and
