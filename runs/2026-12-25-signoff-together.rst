@@ -75,3 +75,19 @@ pessimistic there.
 
 The flat hold at the result outputs is the one open item, in the pending
 list with its cause; the clock-trunk record gives the three attempts.
+
+Release runs
+------------
+
+``signoff run --release`` then ran on the same build, each into a folder of
+its own, the tile at four threads (18 min) and the top at eight (70 min),
+the top's beside the project's checks::
+
+   SIGNOFF PASS lra_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS lra_unit: 31 passed; not applicable: frozen, antenna, rebuilt
+
+At the release the record compares the figures with ``runs/signoff.csv``
+(14 and 20 items passed) and ``levels`` checks the tile's whole run under
+the top. The release finds nothing open in the sign-off command's checks.
+The project's flat hold at the result outputs is its own check and stays in
+the pending list.

@@ -25,3 +25,8 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 10:45,lra_unit,final,-0.0100,-0.0100,-0.0258,0,0,135112.0,,scratch build: tile branches rebuilt as BUFx24 chains of at most 120 um; 0.45 ps/um as before; flat skew 102.5 ps (fail); flat hold -38.5 ps
 2026-12-25 10:53,lra_unit,final,-0.0091,-0.0091,-0.0244,0,,135112.0,,scratch build: signed-off tree on a placement that keeps no trial buffers; 49,421 placed cells (57,841); flat hold -11.9 ps; S3 +4.6 ps; core_rst_n to res_valid hold -24.4 ps in the flow's view
 2026-12-25 11:08,lra_unit,final,0.0004,0.000,-0.0214,0,0,135112.0,56.7,scratch build: flow outputs held 30 ps, port-clock budgets 10 ps in hand, core_rst_n 40 ps later; 48,823 placed cells; S3 +10.4 ps; flat hold -19.5 ps; sign-off slack passes (hold +12.9 ps FF)
+2026-12-25 11:45,lra_tile,signoff,0.046,0.000,0.0136,0,0,6739.0,69.5,make signoff on a clean clone of f169103: layout equal to the signed-off one; SIGNOFF PASS with --record (28 checks)
+2026-12-25 11:53,lra_unit,final,0.0004,0.000,-0.0214,0,0,135112.0,56.6,make signoff on a clean clone of f169103: layout equal to the scratch build of 11:08; 48,823 placed cells
+2026-12-25 13:07,lra_unit,signoff,0.1052,0.000,0.0129,0,0,135112.0,56.6,SIGNOFF PASS with --record (30 checks); own checks pass but flat hold -19.5 ps at the result outputs; idle power 12.6%
+2026-12-25 12:10,lra_tile,release,0.046,0.000,0.0136,0,0,6739.0,69.5,signoff run --release on the clean build: SIGNOFF PASS (29 checks)
+2026-12-25 14:17,lra_unit,release,0.1052,0.000,0.0129,0,0,135112.0,56.6,signoff run --release on the clean build: SIGNOFF PASS (31 checks)

@@ -21,89 +21,103 @@ picture is drawn from the routed DEF by `flow/picture.tcl`.
 
 ## Status
 
-Both levels are signed off. `lra_tile` gives SIGNOFF PASS in its whole
-sign-off run (record in
-[runs/2026-12-25-tile-signoff-pass.rst](runs/2026-12-25-tile-signoff-pass.rst)),
-and `lra_unit` gives SIGNOFF PASS in its whole run with `--record` (record
-in [runs/2026-12-25-unit-freeze.rst](runs/2026-12-25-unit-freeze.rst)).
-Of the project's own checks, flat timing is open: hold at FF misses by
-8.5 ps at 106 result outputs, which stands in
-[signoff/pending](signoff/pending) with its reason. Every other own check
-passes.
+Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of
+commit f169103, with `--record` (record in
+[runs/2026-12-25-signoff-together.rst](runs/2026-12-25-signoff-together.rst)):
+`lra_tile` with 28 checks passed and `lra_unit` with 30. Of the project's own
+checks, flat timing is open: hold at FF misses by 19.5 ps at 131 result
+outputs, which stands in [signoff/pending](signoff/pending) with its cause
+and the attempts made (run record of the clock trunk). Every other own check
+passes. The design is therefore not signed off as a whole.
+Sign-off is the installed command `signoff`; only its SIGNOFF PASS counts.
+
+**Release 1.0** is the layout of commit f169103, from which every figure in
+this file comes. Its release runs (`signoff run --release`, after the
+whole runs of `make signoff` had passed at both levels) give SIGNOFF PASS for `lra_tile`
+(29 checks) and for `lra_unit` (31 checks). The project's own flat hold check
+at the result outputs stays open, as above. The hand-off views are built by
+`make handoff` (below), and the integration notes in
+[doc/integration.rst](doc/integration.rst) say how to take them into a
+chip.
 
 **RTL freeze** is declared at commit bb78cd3. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. None was made since.
 
 | Level | Die | Core | Utilization |
 | --- | --- | --- | --- |
 | `lra_tile` | 119.34 × 59.67 um, 7,121.0 um² | 117.18 × 57.51 um, 6,739.0 um² | 69.5% (cells over the core, routed) |
-| `lra_unit` | 638.82 × 214.38 um, 136,950.2 um² | 636.66 × 212.22 um, 135,112.0 um² | 56.8% (cells, SRAMs and tiles over the core, routed) |
+| `lra_unit` | 638.82 × 214.38 um, 136,950.2 um² | 636.66 × 212.22 um, 135,112.0 um² | 56.6% (cells, SRAMs and tiles over the core, routed) |
 
 ## Targets and results
 
-Figures are from the runs named, on the RTL of commit bb78cd3: the tile's
-whole sign-off of 02:05 and the top's layout of 06:58 (flow of commit
-5d4f747, GDS merge of 7451d5f) with its whole sign-off at commit f9590ea
-and the project's checks (`make checks CHECK_STAGE=final
-XCHECK_STAGE=final`). SRAM timing, power and drop rest on the
-typical-only fakeram views and are estimates.
+Every figure is from `make signoff` on a clean checkout of commit f169103
+(the whole sign-off of each level and the project's checks on the final
+netlists), unless the row names another run. SRAM timing, power and drop
+rest on the typical-only fakeram views and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, batch, S = 3, R = 129, adapter on | ≥ 8 products per lane and cycle | 8.018 (256.58 per cycle, 32 lanes) | sign-off bench and goals, `lra_unit` |
 | Lanes per tile | 16 to 32 | 32 | RTL |
 | Results bit-exact against the model | every beat | all 12 unit and 11 tile runs pass | `make test` |
-| Setup at SS with 5% OCV, func | ≥ 0 | tile +46.4 ps, top +57.6 ps | whole sign-off of each level |
-| Setup at SS, shift | ≥ 0 | tile +3,685 ps, top +521.5 ps | whole sign-off of each level |
-| Hold at FF | ≥ 0 | tile +13.6 ps, top +13.2 ps | whole sign-off of each level |
-| Flat setup across the hierarchy, func and shift | ≥ 0 | met at SS in both modes | `make check-flat-timing` |
-| Flat hold across the hierarchy, func and shift | ≥ 0 | −8.5 ps at FF at 106 result outputs (**miss**) | `make check-flat-timing` |
-| Clock insertion from core_clk, flat | ≤ 595 ps | 401.0 ps at SS | `make check-clock-flat` |
-| Clock skew, flat | ≤ 100 ps | 72.7 ps at SS | `make check-clock-flat` |
-| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | +1.5 ps and +30.7 ps at SS | `make check-clock-flat` |
-| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met; port registers within 12.4 ps of the mean | whole sign-off of `lra_unit` |
-| SLVT share | ≤ 25% | 0% of 275,353 cells | `make check-slvt-unit CHECK_STAGE=final` |
-| Idle standard-cell power against full load, TT | ≤ 15% | 12.1% (12.21 against 100.66 mW) | `make check-idle-power` |
-| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 1.29% VDD and 1.34% VSS | whole sign-off of each level |
+| Broadcast latency and same-entry updates (architecture) | 5 cycles to all eight tiles; no stall | assertions hold in every run | `make check-assertions` |
+| Setup at SS with 5% OCV, func | ≥ 0 | tile +46.4 ps, top +105.2 ps | whole sign-off of each level |
+| Setup at SS, shift | ≥ 0 | tile +3,685 ps, top +460.1 ps | whole sign-off of each level |
+| Hold at FF | ≥ 0 | tile +13.6 ps, top +12.9 ps | whole sign-off of each level |
+| Flat setup across the hierarchy, func and shift | ≥ 0 | +35.5 ps and +455.8 ps at SS | `make check-flat-timing` |
+| Flat hold across the hierarchy, func and shift | ≥ 0 | −19.5 ps at FF at 131 result outputs (**miss**) | `make check-flat-timing` |
+| Clock insertion from core_clk, flat | ≤ 595 ps | 425.3 ps at SS | `make check-clock-flat` |
+| Clock skew, flat | ≤ 100 ps | 85.2 ps at SS | `make check-clock-flat` |
+| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | +10.4 ps and +31.0 ps at SS | `make check-clock-flat` |
+| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met; port registers within 8.2 ps of the mean | whole sign-off of `lra_unit` |
+| SLVT share | ≤ 25% | 0% of 266,335 cells | `make check-slvt-unit CHECK_STAGE=final` |
+| Idle standard-cell power against full load, TT | ≤ 15% | 12.6% (12.64 against 99.97 mW of standard cells) | `make check-idle-power`, `make power-reports` |
+| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 1.62% VDD and 1.46% VSS | whole sign-off of each level |
 | Router and DRC violations | 0 | 0 at both levels | whole sign-off of each level |
-| Power at TT, workload | none | tile 6.55 mW, top 137.6 mW with the tiles | whole sign-off of each level |
+| Power at TT, workload | none | tile 6.55 mW, top 137.1 mW with the tiles (sign-off); 129.97 mW full load and 42.64 mW idle with the SRAMs at 3 mW each (power reports) | whole sign-off, `make power-reports` |
+| Placed cells, flat | about 206,000 | 266,335 (8 × 27,189 + 48,823) | `make census-tile`, `make census-unit` |
 | Tile cells | about 24,000 | 20,699 synthesized, 27,189 placed | tile sign-off |
-| Top cells of its own | about 14,000 | 26,220 synthesized, 57,841 placed | top sign-off |
-| Line and branch coverage | ≥ 90% | tile 100% and 100%, top 100% and 99.5% | sign-off coverage |
-| Mutants caught | ≥ 85% and 70% (control) | tile 96.7% and 95%, top 93.3% and 95% | sign-off mutants, default draw |
-| Scan shift through every chain | every chain | 4 tile chains, 9 top chains | `make check-scan-unit CHECK_STAGE=final` |
+| Top cells of its own | about 14,000 | 26,338 synthesized, 48,823 placed | top sign-off |
+| Line and branch coverage | ≥ 90% | tile 100% and 100%, top 100% and 99.6% | sign-off coverage |
+| Mutants caught | ≥ 85% and 70% (control) | tile 100% and 95%, top 93.3% and 95% | sign-off mutants, default draw |
+| Scan shift through every chain | every chain | 4 tile chains, 9 top chains of 84 to 8,117 flops | `make check-scan-unit CHECK_STAGE=final` |
 | No control output unknown after reset | four-state | pass on RTL and final netlists | `make check-reset-*` |
 
-The tile is smaller than planned at 32 lanes, the most the requirements
-accept, so the cell count cannot move closer to 24,000 by the lane count.
-The top's own logic is larger than planned because of the 2,048-bit u store,
-the per-kind fill holding registers and the repair buffers that the long
-wires of a 637 um die need.
+The flat design has 266,335 placed cells against the estimate of about
+206,000. The tile holds 32 lanes, the most the requirements accept, in
+20,699 synthesized cells, and adds 4,733 hold buffers, mostly on the scan
+paths and the input registers. The top's own logic is larger than planned
+because of the 2,048-bit u store and the per-kind fill holding registers,
+and it carries 18,530 repair buffers on the nets that cross a tile row or an
+arm of the 637-um die. Placement no longer keeps the buffers that it tries,
+which took the top from 57,841 to 48,823 placed cells (cell census in the
+physical design document).
 
 ## Known limitations
 
-- Flat timing takes its port reference over every tile register, about
-  100 ps later at SS and 35 ps later at FF than the top's view does. The
-  result registers are clocked about 50 ps before that reference so that
-  the outputs meet design review S3 from the clock port, and their hold
-  then misses in flat timing by up to 8.5 ps at FF. Sign-off's hold at the
-  same outputs passes.
-- The stream outputs meet their budget from the clock port by only 1.5 ps
-  at SS.
-- The top's mutant draw at seed 2 catches 25 of 30, below the bar; the
-  survivors are listed in the test plan.
+- Flat hold at the result outputs misses by 19.5 ps at FF. The flat port
+  reference is a tile register, reached through up to 400 um of trunk, and
+  comes about 40 ps after the result registers at SS and FF alike, while
+  the outputs must also be valid 521 ps after the `core_clk` edge at SS
+  (design review S3, met by 10.4 ps). Every hold cell on an output costs
+  about twice its FF delay at SS. Sign-off's hold at the same outputs, from
+  the top's view, passes.
+- The top's mutant draws leave survivors that no run at the ports can see;
+  they are listed with their reasons in the test plan.
 - `lra_unit` does not support tiles built with fewer than 32 lanes.
-- The route and finish scripts of the two levels repeat each other; they
-  are left apart so that the signed-off tile need not be rebuilt.
+- The route and finish scripts of the two levels repeat each other.
+- The SRAMs are fakeram macros with typical-only views and no layout.
 
 ## Build and test
 
 The test command is `make test`. It runs the reference model's self-checks,
+the benches with the bound assertions (`make check-assertions`),
 `signoff lock`, and the sign-off checks `lock,design,bench` on both levels.
 CI (`.ci/run`) adds line and branch coverage and the mutants of both
 levels, the four-state reset check, the tile's flow through placement with
-the floorplan and scan check and the equivalence proof, and
-`signoff run --early` on both levels.
+the floorplan and scan check and the equivalence proof,
+`signoff run --early` on both levels, and the top's floorplan and power
+grid on the placed tile's abstract with the floorplan check.
 
 | Command | What it does |
 | --- | --- |
@@ -115,7 +129,8 @@ the floorplan and scan check and the equivalence proof, and
 | `make handoff` | the hand-off views of both levels, below |
 | `make checks` | four-state reset, scan shift, SLVT share, flat timing, flat clock and idle power checks |
 | `make power-reports` | idle and full-load power of both levels at TT, by level, group and supply, in `build/power` |
-| `make signoff` | the whole sign-off of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`), the checks and the power reports |
+| `make census-tile`, `make census-unit` | placed cells by class and repair buffers by net group (`CENSUS_STAGE`) |
 
 Results go to `build/`, which may be a link to a cache folder. Each stage
 runs again only when the content of its inputs changes.
