@@ -47,7 +47,8 @@ detailed_placement
 
 # tree from the clock pin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
 detailed_placement
 
 # port budgets now count from the mean register arrival

@@ -42,6 +42,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_cluster_size 32
 set clock_cluster_diameter 25
 
+# A skew limit of 60 ps lets the builder shorten the latest branches, which
+# lowers the mean register arrival that the top's ports count from. Tighter
+# limits left the tree almost as it was.
+set clock_max_skew 60
+
 # Margins in ps. Hold keeps about 10 ps at FF after extraction, because the
 # top reads hold inside a tile a few ps worse in flat timing.
 set setup_margin 10
