@@ -43,6 +43,7 @@ include flow/checks.mk
 include flow/assertions.mk
 include flow/census.mk
 include flow/handoff.mk
+include flow/stream.mk
 
 # model and cases
 .PHONY: cases model-check
@@ -86,4 +87,4 @@ signoff:
 	$(MAKE) finish-tile views-tile signoff-tile
 	$(MAKE) finish-unit signoff-unit
 	status=0; $(MAKE) -k checks CHECK_STAGE=final XCHECK_STAGE=final || status=1; \
-	  $(MAKE) power-reports || status=1; exit $$status
+	  $(MAKE) power-reports || status=1; $(MAKE) stream-table || status=1; exit $$status
