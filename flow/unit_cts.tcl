@@ -1,4 +1,5 @@
 source flow/unit_settings.tcl
+source flow/unit_stream.tcl
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 
@@ -240,6 +241,126 @@ foreach corner $timing_corners {
   report_clock_latency -scenes $corner
 }
 
+# stream branch
+# The stream output registers leave the register tree for a branch of their
+# own from the root buffer's net. Its stages drive long wires, whose delay
+# grows about 1.5 times from FF to SS where a cell's doubles, so these
+# registers can be clocked with the tile registers at FF and still ahead of
+# them at SS. Their outputs then hold against the tiles' registers without
+# delay cells on the outputs, which cost about twice as much at SS, and
+# still meet design review S3 from the clock port.
+fix_stream_outputs $block
+detailed_placement
+set stream_ports [get_ports $stream_outputs]
+set stream_clock_pins [stream_clock_pins]
+puts "stream branch: [llength $stream_clock_pins] registers"
+
+proc add_stage {block cell name x y input} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# registers in strips from west to east, one leaf buffer a strip
+# A group of registers far from the rest has a strip of its own, and the
+# others share theirs evenly, since a leaf buffer with few registers is
+# about 10 ps earlier than a full one.
+set registers [lsort -real -index 1 [lmap pin $stream_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}]]
+set groups {}
+set group {}
+foreach register $registers {
+  if {[llength $group] > 0 && [lindex $register 1] - [lindex $group end 1] > $stream_leaf_width} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $register
+}
+lappend groups $group
+set strips {}
+foreach group $groups {
+  set count [expr {([llength $group] + $stream_leaf_size - 1) / $stream_leaf_size}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend strips [lrange $group [expr {$index * [llength $group] / $count}] \
+      [expr {($index + 1) * [llength $group] / $count - 1}]]
+  }
+}
+
+# the branch from the root buffer's net through the given points
+set root_buffer [$block findInst clkbuf_0_[$root_net getName]]
+if {$root_buffer eq "NULL"} {
+  error "no root buffer on [$root_net getName]"
+}
+set branch_net [[$root_buffer findITerm Y] getNet]
+set index 0
+foreach point $stream_branch_points {
+  set branch_net [add_stage $block $stream_branch_buffer stream_clock_[incr index] {*}$point $branch_net]
+}
+
+set index 0
+foreach strip $strips {
+  set x [expr {[tcl::mathop::+ {*}[lmap register $strip {lindex $register 1}]] / [llength $strip]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap register $strip {lindex $register 2}]] / [llength $strip]}]
+  set leaf_cell [lindex $stream_leaf_buffers end]
+  foreach {size cell} $stream_leaf_buffers {
+    if {[llength $strip] <= $size} {
+      set leaf_cell $cell
+      break
+    }
+  }
+  set leaf_net [add_stage $block $leaf_cell stream_clock_leaf_[incr index] $x $y $branch_net]
+  foreach register $strip {
+    set iterm [lindex $register 0]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    # a leaf buffer of the tree that has lost every register goes
+    set loads [llength [lmap load [$old_net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+    if {$loads == 0} {
+      odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+# Delay cells at the head of the branch set the registers' arrival. Their
+# number comes from flat timing of the routed layout, since the placement
+# estimate here puts the long branch wires about 30 ps late at SS.
+proc port_slack {from ports kind scene} {
+  set worst 1e9
+  foreach path [find_timing_paths -from $from -to $ports -path_delay $kind -scenes $scene \
+                  -group_path_count [llength $ports] -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+detailed_placement
+estimate_parasitics -placement
+set head [$block findInst stream_clock_1]
+for {set round 0} {1} {incr round} {
+  set hold [port_slack $stream_clock_pins $stream_ports min FF]
+  set s3 [port_slack $stream_clock_pins $stream_ports max SS]
+  puts [format "stream branch %d: outputs hold %.1f ps at FF, setup %.1f ps at SS" $round $hold $s3]
+  if {$round == $stream_delay_cells} {
+    break
+  }
+  lassign [$head getLocation] x y
+  insert_buffer -buffer_cell $trunk_delay_cell -load_pins [get_pins [$head getName]/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name stream_clock_delay
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -256,3 +377,7 @@ report_design_area
 
 write_db $build/cts.odb
 write_def $build/cts.def
+
+# netlist and placement parasitics for flat timing of this stage
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/cts.v
+estimate_parasitics -placement -spef_file $build/cts.spef

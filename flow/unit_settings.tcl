@@ -71,6 +71,21 @@ set trunk_tolerance 15
 set trunk_balance_rounds 4
 set trunk_delay_cell BUFx4_ASAP7_75t_L
 
+# The stream output registers hang on a branch of their own, whose stages
+# stand at these points (um) between the root buffer and the registers, so
+# that long wires set much of its delay. The delay cells at its head clock
+# the registers near the mean arrival of the tile registers at FF and about
+# 25 ps ahead of it at SS, as flat timing of the routed layout reads them.
+set stream_branch_points {{300 120} {360 20} {340 110} {366 10}}
+set stream_branch_buffer BUFx16f_ASAP7_75t_L
+set stream_leaf_buffers {4 BUFx2_ASAP7_75t_L 12 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L}
+set stream_leaf_size 24
+set stream_leaf_width 20
+set stream_delay_cells 3
+set stream_port_buffer BUFx6f_ASAP7_75t_L
+set stream_gates {INV INVx4_ASAP7_75t_L NOR2 NOR2x2_ASAP7_75t_L}
+set stream_register_distance 10
+
 # tile gates four rows above the core_clk pin, in the west-to-east order of their tiles
 set root_gate_rows 4
 set root_gate_pitch 2.16

@@ -12,20 +12,21 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Flat timing takes the mean register arrival over every tile register as
-# the port reference, and so found it about 100 ps later at SS and 30 ps
-# later at FF than the top's view, where the tiles count by their pins. Once
-# the tree stands, the flow times the stream inputs against the later
-# reference too, and it holds the stream outputs 30 ps and the scan outputs
-# 20 ps longer, as an external hold time, on top of its own hold margin.
-# core_rst_n is timed 40 ps later only, because it also reaches the stream
-# outputs through the handshake gates, whose port-to-port window the full
-# offset closed (setup and hold of core_rst_n to res_valid both missed).
+# the port reference, and found it about 26 ps later at SS and 19 ps later
+# at FF than the top's own mean, which the flow counts from. Once the tree
+# stands, the flow times the stream inputs against a later reference, lets
+# the stream inputs arrive 20 ps later for hold, and holds the stream
+# outputs 25 ps and the scan outputs 20 ps longer, as an external hold time,
+# on top of its own hold margin. core_rst_n is timed 40 ps later only for
+# setup, because it also reaches the stream outputs through the handshake
+# gates, whose port-to-port window the full offset closed.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay {*}$core -max 600 $fill_inputs
   set_input_delay {*}$core -max 655 [get_ports res_ready]
   set_input_delay {*}$core -max 340 [get_ports core_rst_n]
+  set_input_delay {*}$core -min 20 [get_ports {fill_valid fill_kind[*] fill_data[*] res_ready core_rst_n}]
 }
-set_output_delay {*}$core -min -30 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
+set_output_delay {*}$core -min -25 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
 set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
 
 # Design review S3 counts the stream outputs from the edge at the core_clk
@@ -37,8 +38,8 @@ set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
 create_clock -name stream_port_clk -period 1111
 set_clock_uncertainty -setup 35 -from [get_clocks core_clk] -to [get_clocks stream_port_clk]
 set stream_latency [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 0 : 340}]
-# The port-clock budgets keep 10 ps in hand, since the repair after routing
-# aims at 5 ps and the output holds take back what they can.
-set_output_delay -clock stream_port_clk -max [expr {565 + $stream_latency}] -add_delay [get_ports {res_valid res_last res_data[*]}]
-set_output_delay -clock stream_port_clk -max [expr {510 + $stream_latency}] -add_delay [get_ports fill_ready]
+# The flow leaves the stream output cells alone after the tree, so these
+# budgets are the design review's own and the flow reports S3 as it is.
+set_output_delay -clock stream_port_clk -max [expr {555 + $stream_latency}] -add_delay [get_ports {res_valid res_last res_data[*]}]
+set_output_delay -clock stream_port_clk -max [expr {500 + $stream_latency}] -add_delay [get_ports fill_ready]
 set_false_path -from [get_ports core_rst_n] -to [get_clocks stream_port_clk]
