@@ -13,18 +13,18 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Flat timing takes the mean register arrival over every tile register as
 # the port reference, and found it about 26 ps later at SS and 19 ps later
-# at FF than the top's own mean, which the flow counts from. Once the tree
-# stands, the flow times the stream inputs against a later reference, lets
-# the stream inputs arrive 20 ps later for hold, and holds the stream
-# outputs 25 ps and the scan outputs 20 ps longer, as an external hold time,
-# on top of its own hold margin. core_rst_n is timed 40 ps later only for
-# setup, because it also reaches the stream outputs through the handshake
-# gates, whose port-to-port window the full offset closed.
+# at FF than the top's own mean, which sign-off and the flow count from.
+# Once the tree stands, the flow times the stream inputs against a later
+# reference too, and it holds the stream outputs 25 ps and the scan outputs
+# 20 ps longer, as an external hold time, on top of its own hold margin. The
+# inputs keep their hold from the top's mean, which sign-off checks and
+# which is the earlier one. core_rst_n is timed 40 ps later only, because it
+# also reaches the stream outputs through the handshake gates, whose
+# port-to-port window the full offset closed.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay {*}$core -max 600 $fill_inputs
   set_input_delay {*}$core -max 655 [get_ports res_ready]
   set_input_delay {*}$core -max 340 [get_ports core_rst_n]
-  set_input_delay {*}$core -min 20 [get_ports {fill_valid fill_kind[*] fill_data[*] res_ready core_rst_n}]
 }
 set_output_delay {*}$core -min -25 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
 set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
