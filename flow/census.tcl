@@ -21,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # names that the layout steps give the cells they insert
 set inserted_names {
-  clock {^clkbuf_ ^sram_clock[0-9]+$ ^tile_clock_delay[0-9]+$ ^top_clock_delay[0-9]+$}
+  clock {^clkbuf_ ^sram_clock[0-9]+$ ^tile_clock_delay[0-9]+$ ^top_clock_delay[0-9]+$ ^stream_clock_}
   hold {^hold[0-9]+$}
   port {^input[0-9]+$ ^output[0-9]+$}
   repair {^rebuffer[0-9]+$ ^max_length[0-9]+$ ^load_slew[0-9]+$}
