@@ -16,32 +16,84 @@ if {$resolving} {
   set_propagated_clock [all_clocks]
 }
 
-# Worst slack of a port and the clock path pessimism credit that gives the
-# same worst slack without a reference pin, as {slack credit} in ps, the
-# credit signed as the timer signs it (negative at hold). Paths of one port
-# can share different lengths of clock path with the reference register, or
-# none (from an input), so the credit is taken over the port's worst paths,
-# not from the worst one alone.
-proc port_path {port side} {
+# Worst slack of a port and its paths as {bare other}: the slack without the
+# clock path pessimism credit, in ps, and the port at the path's other end,
+# if it is one.
+proc port_paths {port side} {
   set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set end [expr {$direction eq "-from" ? "endpoint" : "startpoint"}]
   set worst {}
-  set bare {}
+  set paths {}
   foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 200 \
                   -endpoint_path_count 200] {
     set slack [get_property $path slack]
-    set without [expr {$slack - abs([$path crpr]) * 1e12}]
     if {![llength $worst] || $slack < $worst} {
       set worst $slack
     }
-    if {![llength $bare] || $without < $bare} {
-      set bare $without
+    set other [get_full_name [get_property $path $end]]
+    if {[string first / $other] >= 0 || [get_ports -quiet $other] eq ""} {
+      set other ""
     }
+    lappend paths [list [expr {$slack - abs([$path crpr]) * 1e12}] $other]
   }
+  list $worst $paths
+}
+
+proc port_path {port side} {
+  lassign [port_paths $port $side] worst
   if {![llength $worst]} {
     return {}
   }
-  set credit [expr {$worst - $bare}]
-  list $worst [expr {$side eq "max" ? $credit : -$credit}]
+  list $worst [dict get $::credits [get_full_name $port],$side]
+}
+
+# Credit of every port that gives its worst slack without a reference pin,
+# signed as the timer signs it (negative at hold). Paths of one port can
+# share different lengths of clock path with the reference register, or
+# none, so the credit is taken over the port's worst paths. A path from an
+# input port to an output port carries the credits of both, so those are
+# settled together, a few rounds from the credits of the other paths.
+set port_timing {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  foreach side {max min} {
+    dict set port_timing [get_full_name $port],$side [port_paths $port $side]
+  }
+}
+set credits {}
+dict for {key timing} $port_timing {
+  dict set credits $key 0.0
+}
+for {set round 0} {$round < 20} {incr round} {
+  set moved 0.0
+  set next {}
+  dict for {key timing} $port_timing {
+    lassign $timing worst paths
+    lassign [split $key ,] name side
+    if {![llength $worst]} {
+      dict set next $key 0.0
+      continue
+    }
+    set bare {}
+    foreach path $paths {
+      lassign $path without other
+      set shared 0.0
+      if {$other ne ""} {
+        set shared [dict get $credits $other,$side]
+        set shared [expr {$side eq "max" ? $shared : -$shared}]
+      }
+      if {![llength $bare] || $without + $shared < $bare} {
+        set bare [expr {$without + $shared}]
+      }
+    }
+    set credit [expr {$worst - $bare}]
+    set credit [expr {$side eq "max" ? $credit : -$credit}]
+    set moved [expr {max($moved, abs($credit - [dict get $credits $key]))}]
+    dict set next $key $credit
+  }
+  set credits $next
+  if {$moved < 0.0001} {
+    break
+  }
 }
 
 # slack summary
