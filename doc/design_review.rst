@@ -153,8 +153,11 @@ held against the specification as it then stood.
      - serious
      - The clock plan allows about 200 ps in the tile and 250 ps in the top,
        with the stream output registers clocked at 350 to 380 ps. The
-       layout times the stream outputs from the port as well, which keeps
-       their registers at the pins and about 40 ps ahead of the tiles'
-       registers.
+       layout times the stream outputs from the port as well. Their
+       registers stand at the pins behind one gate and one port buffer and
+       have a clock branch of their own, about 25 ps ahead of the tiles'
+       registers at SS and level with them at FF, where flat timing holds
+       the outputs.
      - The flat clock check times the outputs from the port at SS, TT and
-       FF (``make check-clock-flat``)
+       FF (``make check-clock-flat``), and ``make stream-table`` lists every
+       stream port

@@ -16,10 +16,13 @@ Hand-off views
 into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
 session logs and constraint comparisons into ``build/handoff/logs``. Each
 file name begins with its level (``LEVEL`` below). The views of this
-release were built by ``make handoff`` in the clean build of commit f169103,
+release were built by ``make handoff`` in the clean build of commit d61eadf,
 right after its ``make signoff``, with the stand-alone constraint writer of
-commit ce71739, in 1 min 31 s at two threads, and all twelve stand-alone
-constraint files passed their comparison.
+commit b82a945, in 1 min 45 s at two threads, and all twelve stand-alone
+constraint files passed their comparison. The writer of release 1.0 failed
+it on this layout, at the hold of ``core_rst_n`` (53.4 ps against 47.7 ps),
+because its worst path now runs through a handshake gate to ``res_valid``
+and carries the credits of both ports.
 
 .. list-table::
    :header-rows: 1
@@ -93,17 +96,17 @@ transition of 0 ps.
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``lra_tile`` ``core_clk``
-     - 134.4 / 179.2
-     - 101.5 / 138.2
-     - 83.1 / 116.1
+     - 135.2 / 168.1
+     - 100.7 / 125.8
+     - 80.8 / 103.3
    * - ``lra_unit`` ``core_clk``
-     - 323.7 / 428.3
-     - 245.2 / 325.7
-     - 200.1 / 268.0
+     - 314.6 / 418.6
+     - 235.0 / 313.1
+     - 189.3 / 254.2
    * - ``lra_unit`` ``ring_clk``
-     - 48.8 / 55.4
-     - 37.8 / 42.9
-     - 31.9 / 36.3
+     - 47.1 / 53.9
+     - 36.3 / 41.8
+     - 30.4 / 35.4
 
 The timing model cannot keep exceptions that end at pins inside the block,
 so the top's model gives ``core_rst_n`` setup and hold arcs against
@@ -246,13 +249,13 @@ outside these 3%.
      - Run
    * - ``lra_tile``
      - 1%
-     - 0.25% (1.77 mV)
-     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit f169103
+     - 0.25% (1.72 mV)
+     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit d61eadf
    * - ``lra_unit``
      - 2%
-     - 1.62% on VDD (11.4 mV) and 1.46% on VSS (10.2 mV), worst in the
-       middle of the column
-     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit f169103
+     - 1.32% on VDD (9.27 mV) and 1.27% on VSS (8.87 mV), worst at the
+       scale SRAM in the middle of the column
+     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit d61eadf
 
 The drop is computed at TT (0.7 V) with the power of the sign-off workload,
 which adds an assumed 3 mW for each SRAM to the power of its typical view
@@ -296,7 +299,7 @@ are clocked at about the time of the unit's registers.
 Counted flat from the ``core_clk`` port to every register of the top and the
 tiles, the insertion delay must stay within 595 ps and the skew within
 100 ps across the tile boundaries. ``make check-clock-flat`` in ``make
-signoff`` at commit f169103, with the netlists and SPEF of both levels,
+signoff`` at commit d61eadf, with the netlists and SPEF of both levels,
 measured:
 
 .. list-table::
@@ -306,14 +309,14 @@ measured:
      - Insertion (ps)
      - Skew (ps)
    * - SS
-     - 425.3
-     - 85.2
+     - 416.1
+     - 84.4
    * - TT
-     - 323.0
-     - 66.5
+     - 312.1
+     - 65.7
    * - FF
-     - 265.3
-     - 56.4
+     - 253.5
+     - 56.0
 
 Port budgets
 ~~~~~~~~~~~~
@@ -368,8 +371,8 @@ layout, whose arrival each stand-alone constraint file gives for its corner
 delay after the edge reaches that register, and must not change before it.
 Each output leaves the partner its output delay for its own path and setup,
 ending at the next edge as it reaches that register. The whole sign-off of
-``lra_unit`` found the port registers clocked within 8.2 ps of the
-reference at SS. A partner clocked by a tree that balances the unit by its
+``lra_unit`` found the port registers clocked within 28.5 ps of the
+reference at SS and 35.3 ps at FF, the stream registers latest. A partner clocked by a tree that balances the unit by its
 clock-tree groups sees the edge at about the same time, and the budgets then
 apply to it as they stand. A partner clocked earlier, as early as the
 ``core_clk`` port, launches its outputs into the unit earlier. That eases
@@ -385,7 +388,7 @@ both met, a receiver whose registers see the edge no earlier than the
 the router) for its path and setup, whatever the latency inside the unit.
 The L2 side and the router must therefore clock their receiving registers
 no earlier than the edge reaches the ``core_clk`` port.
-``make check-clock-flat`` in ``make signoff`` at commit f169103 measured at
+``make check-clock-flat`` in ``make signoff`` at commit d61eadf measured at
 SS:
 
 .. list-table::
@@ -396,20 +399,24 @@ SS:
      - Valid at the pins
      - Slack
    * - results (130 registers)
-     - 343.7 to 348.3 ps
-     - 510.6 ps
-     - +10.4 ps
+     - 356.3 to 362.0 ps
+     - 494.3 ps
+     - +26.7 ps
    * - ``fill_ready``
-     - 345.2 ps
-     - 545.0 ps
-     - +31.0 ps
+     - 356.3 ps
+     - 514.9 ps
+     - +61.1 ps
 
-Flat timing takes its reference as the mean arrival over every register of
-both levels, which lies later than the reference of the hand-off constraints
-(Estimates and model limits). Against it the result outputs miss hold by
-19.5 ps at FF at 131 outputs (``make check-flat-timing``, held in the pending
-list), while sign-off's hold at the same outputs passes. A result receiver
-clocked as late as that mean needs as much delay on its path.
+Each stream output leaves its register through one gate and one port
+buffer, and the stream registers have a clock branch of their own, so that
+the 130 result outputs are valid within 11 ps of each other at SS (``make
+stream-table`` lists every stream port with its register, clock arrival,
+cells and wires). Flat timing takes its reference as the mean arrival over
+every register of both levels, which lies later than the reference of the
+hand-off constraints (Estimates and model limits). Against it the stream
+outputs hold for at least 11.4 ps at FF (``make check-flat-timing``). A
+result receiver clocked as late as that mean still sees the outputs hold,
+by that margin less its own hold time.
 
 Resets
 ------
@@ -530,7 +537,7 @@ The placed top has nine chains. Core chain *k* enters tile *k* from
 through a strip of the top's flip-flops to ``scan_out[k]`` on the south
 edge. The chains of the signed-off tile hold 1,804, 1,804, 1,804 and 1,802
 flip-flops, 7,214 in all. The lengths below are those of the top's layout
-built by ``make signoff`` at commit f169103, as its placement stitched the
+built by ``make signoff`` at commit d61eadf, as its placement stitched the
 chains, and
 ``make check-scan-unit CHECK_STAGE=final`` shifted all nine chains of the final
 netlists with no bit wrong.
@@ -610,8 +617,8 @@ the enables are not held while the chains move. In functional operation
 Between jobs the root gates are closed, so the 57,712 registers of the eight
 tiles see no clock edge, while the top's registers, the trunk up to the root
 gates and the SRAM clock pins keep running. ``make check-idle-power`` in ``make
-signoff`` at commit f169103 measured the idle standard-cell power on the
-final netlists at 12.6% of full load (12.64 against 99.97 mW at TT), against
+signoff`` at commit d61eadf measured the idle standard-cell power on the
+final netlists at 12.8% of full load (12.71 against 99.18 mW at TT), against
 the limit of 15%. The figure rests on the following:
 
 * Idle is the last 200 ``core_clk`` cycles (222 ns) of the testbench's
@@ -656,8 +663,8 @@ Estimates and model limits
   out of all power figures.
 * The top's view counts each tile by its clock pin, and flat timing counts
   every tile register. The two references of the port budgets therefore
-  differ by about 100 ps at SS and 35 ps at FF, and the flow times the core
-  inputs against the later one as well.
+  differ by about 26 ps at SS and 19 ps at FF, and the flow times the core
+  inputs' setup and the stream outputs' hold against the later one as well.
 * ASAP7 has no LVS deck and no antenna rules. The GDS's metal and vias are
   traced to the cells' and tiles' pins, and no device is extracted. The DRC
   deck ran on 36 of the tile's 72 windows of 10 um and on 282 of the top's

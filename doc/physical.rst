@@ -153,8 +153,11 @@ any register at SS and 50 ps of skew, which leaves the top 395 ps of the
 groups and register files, so the tree runs from the pin to the gates and
 from each gate to its registers. The tree will be estimated on M5 wires and
 built with strong buffers, since the kit's default clock wire (51 ohm/um) is
-nearly three times as resistive as M5 (19 ohm/um). It is built in the stage
-after placement and is not part of the placement results below.
+nearly three times as resistive as M5 (19 ohm/um). The builder works to a
+skew limit of 60 ps, which shortens its latest branches and lowers the mean
+register arrival from the pin, which the top's ports count from, to 167 ps
+at SS and 100 ps at FF (175 and 107 ps without it). The tree is built in the
+stage after placement and is not part of the placement results below.
 
 Scan
 ~~~~
@@ -571,43 +574,50 @@ top's registers are more than 15 ps earlier than the latest tile's registers
 less 40 ps. The tile's insertion is taken as 150 ps from its pin, as the
 flat clock check of the routed top reads it.
 
-The top's registers stay about 40 ps ahead of the tiles' because of the
-result and ``fill_ready`` outputs. Design review S3 counts them from the edge
-at the ``core_clk`` port, 1,111 − 35 − 555 = 521 ps for the results, which
-leaves about 190 ps after a register clocked at 330 ps. The flow constraints
-time these outputs against an ideal clock at the port as well as against
-the mean register arrival, so that placement and repair keep the stream
-registers at their pins.
+The top's registers stay about 40 ps ahead of the tiles' at SS, and the
+registers of the stream outputs have a branch of their own, because design
+review S3 counts the result and ``fill_ready`` outputs from the edge at the
+``core_clk`` port (1,111 − 35 − 555 = 521 ps for the results) while flat
+timing holds them at FF against the mean arrival over every register of the
+unit, which is a tile register's. The two pull against each other. The tile
+registers are reached through up to 400 um of trunk, the top's mostly
+through cells, and a short cell stage doubles its delay from FF to SS where
+a stage that drives a long wire grows about 1.5 times. A delay cell on an
+output costs about 2.3 times its FF delay at SS.
 
-Flat timing takes its port reference, the mean register arrival, over every
-register of the top and the tiles, where the top's view counts each tile by
-its pin. On the routed top that reference came about 100 ps later at SS and
-30 ps later at FF than in the view. Once the tree stands, the flow
-constraints therefore let the stream inputs arrive 100 ps later than their
-budgets, so that the repair after the tree sees what flat timing sees.
-``core_rst_n`` arrives 40 ps later only, because it also reaches
-``res_valid`` and ``fill_ready`` through the handshake gates, and the full
-offset left that port-to-port path no window between setup and hold. The
-stream outputs are held 30 ps and the scan outputs 20 ps longer than their
-budgets ask, on top of the flow's hold margin, and the budgets counted from
-the clock port keep 10 ps in hand.
+The 131 stream registers therefore leave the tree once it stands. Each
+output leaves its register through one gate and one port buffer of fixed
+size beside the pin (``INVx4`` for the results, ``NOR2x2`` for the reset gate
+of ``res_valid`` and ``fill_ready``, ``BUFx6f`` at the pin), and repair leaves
+these cells and nets alone. The registers hang on a branch from the root
+buffer's net: three ``BUFx4`` delay cells, four ``BUFx16f`` stages at fixed
+points in the central column with about 500 um of wire between them, and
+leaf buffers sized to strips of up to 24 registers. On the routed layout the
+result registers are clocked at 357 to 362 ps at SS and 239 to 242 ps at FF,
+about 25 ps ahead of the tile registers' mean at SS and at it at FF, and
+every result output has the same three cells. The number of delay cells
+comes from flat timing of the routed layout, because the placement estimate
+puts the branch about 30 ps late at SS (run record of the stream outputs).
 
-The two checks on the result outputs pull against each other. The tile
-registers, which set the flat reference, are reached through up to 400 um
-of trunk, whose wire delay is the same at every corner, while the result
-registers are reached mostly through cells. The reference therefore comes
-about 45 ps after the result registers at SS and still about 40 ps after
-them at FF, where the output paths are some 40% faster, and every delay cell
-that holds an output at FF adds about twice its delay at SS. A trunk on M6 and M7 with wide wires and a trunk of explicit
-``BUFx24`` stages were both tried and brought the tile pins no earlier
-(about 0.45 ps per micron either way, run record of the clock trunk). The
-outputs meet S3 from the clock port and miss flat hold at FF, which stands
-open in the pending list with its figure.
+Flat timing's reference came 26 ps later at SS and 19 ps later at FF than
+the top's own mean, which sign-off and the flow count from. Once the tree
+stands, the flow constraints let the stream inputs arrive 100 ps later for
+setup (40 ps for ``core_rst_n``, which also reaches ``res_valid`` and
+``fill_ready`` through the handshake gates), and they hold the stream outputs
+25 ps and the scan outputs 20 ps longer than their budgets ask, on top of
+the flow's hold margin. The inputs keep their hold from the top's mean,
+because sign-off checks it there and it is the earlier reference. Taken
+from the flat reference, 20 ps later, it left 37 fill inputs 3.2 ps short
+of sign-off's hold at FF. The budgets counted from the clock port are the
+design review's own, so the flow's S3 figure equals the flat one. The
+100 ps of the inputs are kept from release 1.0 and are pessimistic now, so
+the flow's own report shows input setup misses that neither flat timing nor
+sign-off finds (run record of the stream outputs).
 
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The figures are from the placement of ``make signoff`` at commit f169103
+The figures are from the placement of ``make signoff`` at commit d61eadf
 (``make report-unit``), at SS with ideal clocks and estimated wires. The
 tiles are timed by the Liberty model of the routed tile and the SRAMs by
 their typical-only model with a 10% derate, so the figures are estimates.
@@ -619,18 +629,20 @@ their typical-only model with a 10% derate, so the figures are estimates.
    * - Figure
      - Value
    * - Cells (with port buffers and repairs, without taps)
-     - 45,371
+     - 45,142
    * - Cell area
-     - 6,645.8 um²
+     - 6,665.3 um²
    * - Utilization (cells, SRAMs and tiles over the core)
      - 56.2%
    * - LVT share of the cells
-     - 4.1%
-   * - Worst setup slack, all paths
-     - +44.6 ps
+     - 6.1%
+   * - Worst negative setup slack, all paths
+     - none (0.0 ps)
    * - Worst hold slack at the placement
-     - +4.4 ps
+     - +5.1 ps
 
+Release 1.0 placed 45,371 cells with 4.1% in LVT and +44.6 ps of setup
+slack, against budgets from the clock port that then kept 10 ps in hand.
 The placement of the layout of 06:58, which kept the placer's trial
 buffers, had 60,301 cells (Cell census).
 
@@ -642,7 +654,7 @@ level by class, at any stage (``CENSUS_STAGE``), and the top's repair
 buffers by the net group of the driver that they serve. Placed cells are all
 instances but taps, end caps, fill, tiles and SRAMs, as sign-off counts
 them. The figures below are from the final layouts of ``make signoff`` at
-commit f169103.
+commit d61eadf (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -651,8 +663,8 @@ commit f169103.
      - ``lra_tile``
      - ``lra_unit``
    * - Logic from synthesis, and rebuilt by setup repair
-     - 13,358
-     - 19,062
+     - 13,449
+     - 18,961
    * - Tie cells
      - 0
      - 12
@@ -663,35 +675,37 @@ commit f169103.
      - 76
      - 8
    * - Clock tree
-     - 367
-     - 386
+     - 411
+     - 399
    * - Hold buffers
-     - 4,733
-     - 3,042
+     - 4,059
+     - 2,998
    * - Port buffers
      - 671
      - 480
    * - Repair buffers
-     - 770
-     - 18,530
+     - 796
+     - 18,443
    * - Placed cells
-     - 27,189
-     - 48,823
+     - 26,676
+     - 48,604
    * - Taps and end caps
      - 856
      - 8,415
 
 The requirements estimate about 206,000 placed cells for the unit, 24,000
-for each tile and 14,000 for the top. The flat design has 8 × 27,189 +
-48,823 = 266,335. The tile holds 32 lanes, the most that the requirements
-accept, in 20,699 synthesized cells, and its 4,733 hold buffers sit mostly
+for each tile and 14,000 for the top. The flat design has 8 × 26,676 +
+48,604 = 262,012. The tile holds 32 lanes, the most that the requirements
+accept, in 20,699 synthesized cells, and its 4,059 hold buffers sit mostly
 on the scan paths (flip-flop output straight into the next scan input,
 timed because the flow leaves ``scan_en`` free) and on the input registers,
 which are clocked up to 20 ps after the mean arrival that the input budgets
 count from. The top's own logic is larger than planned because of the
 2,048-bit u store and the fill holding registers (26,220 synthesized cells),
-and it carries 18,530 repair buffers on nets that cross a tile row or an
-arm.
+and it carries 18,443 repair buffers on nets that cross a tile row or an
+arm. Release 1.0 had 27,189 cells a tile and 48,823 in the top (266,335
+flat); the tile's tree with a skew limit and the stream outputs without
+hold cells account for most of the difference.
 
 The top's repair buffers by net group, on the final layout, are below. Far
 is the distance from the driver to its farthest load, and spacing that
@@ -707,59 +721,59 @@ distance over the stages on the way.
      - Spacing (um)
    * - Tile results to the drain
      - 904
-     - 3,770
-     - 403
+     - 3,833
+     - 402
      - 45
    * - Activation arms, repeaters to tiles
      - 544
-     - 3,983
-     - 238
-     - 30
+     - 3,956
+     - 231
+     - 46
    * - Activation arms, column to repeaters
-     - 277
-     - 1,275
-     - 207
-     - 41
+     - 279
+     - 1,290
+     - 196
+     - 39
    * - Weight bus, repeaters to tiles
      - 273
-     - 1,998
-     - 238
-     - 34
+     - 1,980
+     - 232
+     - 33
    * - Weight bus, column to repeaters
-     - 143
-     - 622
-     - 229
-     - 46
+     - 145
+     - 599
+     - 214
+     - 43
    * - Adapter bus
-     - 80
-     - 1,504
-     - 418
-     - 46
+     - 81
+     - 1,527
+     - 413
+     - 41
    * - Tile A·x and credits
-     - 271
-     - 1,306
-     - 452
-     - 45
+     - 272
+     - 1,295
+     - 429
+     - 43
    * - ``scan_en`` tree
      - 1
-     - 314
+     - 307
      - 437
-     - 44
+     - 29
    * - ``test_mode`` tree
      - 1
-     - 30
+     - 40
      - 437
-     - 34
+     - 40
    * - Reset trees
-     - 5
-     - 55
-     - 368
-     - 28
-   * - Other
-     - 1,303
-     - 3,045
-     - 255
-     - 42
+     - 4
+     - 41
+     - 370
+     - 37
+   * - Other (job settings, SRAM read data, scan chains and the rest)
+     - 1,351
+     - 3,575
+     - 220
+     - 37
 
 Timing-driven global placement used to keep the buffers that it tries
 between its rounds. They were 28,561 ``BUFx2`` and ``BUFx3`` cells, every 25
@@ -768,7 +782,7 @@ through fourteen of them. Placement now keeps none, and the repair before
 routing prices long nets as M4 and M5 rather than at the kit's mean of M2
 and M3. The placed top went from 60,301 to 45,383 cells, the routed top from
 57,841 to 48,823, and its repair buffers from 27,804 to 18,530, with the
-``scan_en`` tree down from 866 buffers to 314. The remaining repeaters stand
+``scan_en`` tree down from 866 buffers to 314 (release 1.0). The remaining repeaters stand
 about 30 to 46 um apart, mostly ``BUFx3`` and ``BUFx4``, which is what the
 design-rule repair sets for slew and load at SS. Neither barring the
 buffers up to ``BUFx5`` during that repair nor a 200-um wire limit changed
@@ -819,42 +833,45 @@ estimates.
      - Full load
      - Idle
    * - Standard cells
-     - 99.97 mW
-     - 12.64 mW
-   * - Eight tiles together (8.43 mW each at full load)
-     - 67.44 mW
+     - 99.18 mW
+     - 12.71 mW
+   * - Eight tiles together (8.33 mW each at full load)
+     - 66.64 mW
      - 0.09 mW
    * - Top's own cells
-     - 32.53 mW
-     - 12.55 mW
+     - 32.54 mW
+     - 12.62 mW
    * - Clock tree (buffers, inverters and clock gates)
-     - 14.40 mW
-     - 3.88 mW
+     - 15.03 mW
+     - 3.95 mW
    * - Registers
-     - 37.52 mW
-     - 8.15 mW
+     - 37.64 mW
+     - 8.18 mW
    * - Combinational logic
-     - 48.06 mW
-     - 0.61 mW
+     - 46.51 mW
+     - 0.59 mW
    * - SRAMs at 3 mW each (estimate)
      - 30.00 mW
      - 30.00 mW
    * - Total
-     - 129.97 mW
-     - 42.64 mW
+     - 129.18 mW
+     - 42.71 mW
    * - VDD current
-     - 185.7 mA
-     - 60.9 mA
+     - 184.5 mA
+     - 61.0 mA
 
-Idle standard-cell power is 12.6% of full-load power, against the limit of
+Idle standard-cell power is 12.8% of full-load power, against the limit of
 15%. In the idle window the root gates ``u_tile_cg0`` to ``u_tile_cg7`` hold
 every tile's clock, so each tile draws only its leakage (11 uW). Nearly all
-of the idle power is the top's own: its clock tree (3.86 mW) and the clock
-pins of its 7,303 registers (8.13 mW). At full load the unit draws about a
-third of the 375 mW for which the power grid is sized.
+of the idle power is the top's own: its clock tree (3.92 mW) and the clock
+pins of its 7,303 registers (8.16 mW). At full load the unit draws about a
+third of the 375 mW for which the power grid is sized. Release 1.0 drew
+99.97 mW in its standard cells at full load and 12.64 mW idle (12.6%); the
+stream registers' branch adds about 0.6 mW of clock power, and the tile's
+tree with a skew limit takes about 0.1 mW off each tile.
 
 The figures are from ``make power-reports`` in ``make signoff`` on a clean
-checkout of commit f169103, on that run's final layouts of both levels. It
+checkout of commit d61eadf, on that run's final layouts of both levels. It
 writes a report for each window (``full_load.txt`` and ``idle.txt``) and a
 summary (``summary.txt``) to ``build/power``. Each report splits the power
 by level, with every tile on its own, by group, into internal, switching and

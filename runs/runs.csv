@@ -30,3 +30,12 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 13:07,lra_unit,signoff,0.1052,0.000,0.0129,0,0,135112.0,56.6,SIGNOFF PASS with --record (30 checks); own checks pass but flat hold -19.5 ps at the result outputs; idle power 12.6%
 2026-12-25 12:10,lra_tile,release,0.046,0.000,0.0136,0,0,6739.0,69.5,signoff run --release on the clean build: SIGNOFF PASS (29 checks)
 2026-12-25 14:17,lra_unit,release,0.1052,0.000,0.0129,0,0,135112.0,56.6,signoff run --release on the clean build: SIGNOFF PASS (31 checks)
+2026-12-25 17:03,lra_unit,cts,-0.0141,-1.3211,-0.0161,,,135112.0,57.0,scratch build r1: stream registers on a branch of three long-wire stages and three BUFx4 delay cells; flat at placement parasitics: results hold +4.2 ps and S3 -4.1 ps; the estimate puts the branch about 30 ps late at SS
+2026-12-25 17:13,lra_unit,final,0.0087,0.000,-0.0188,0,,135112.0,,scratch build r2: two delay cells; flat hold -14.4 ps at 109 ends; S3 +27.6 ps; flat skew 113.7 ps (fail); port buffers left by repair differ by 34 ps at SS
+2026-12-25 17:23,lra_unit,final,0.0024,0.000,-0.0195,0,,135112.0,,scratch build r3: fixed gate and BUFx6f port buffer at each stream output and a hub stage; tile tree with a 60 ps skew limit; flat hold -3.1 ps; S3 +46.9 ps; flat skew 74.0 ps
+2026-12-25 17:31,lra_unit,final,-0.0168,-0.0168,-0.0067,0,,135112.0,,scratch build r4: even strips and sized leaf buffers; three delay cells; flat hold +13.3 ps; S3 +20.3 ps; flat skew 63.1 ps
+2026-12-25 17:38,lra_unit,final,-0.0195,-0.0259,-0.0112,0,,135112.0,,scratch build r5: r4 from the floorplan with the new tile's views; flat hold +9.3 ps; S3 +28.3 ps; flat skew 71.1 ps; the flow's misses are on core_rst_n to the handshake outputs
+2026-12-25 17:50,lra_unit,final,0.0131,0.000,0.0045,0,,135112.0,,scratch build r6: flow offsets from the flat figures (outputs 25 ps; inputs 20 ps later for hold; S3 budgets without margin); flat hold +4.5 ps; S3 +28.1 ps; sign-off hold then missed by 3.2 ps at 37 fill inputs
+2026-12-25 17:57,lra_unit,final,-0.0004,-0.0004,0.0028,0,,135112.0,,scratch build r7: stream gates left to repair and a BUFx12f hub; S3 +2.7 ps after repair resized a gate; undone
+2026-12-25 18:31,lra_unit,final,-0.0155,-0.0361,-0.0035,0,,135112.0,,scratch build r8: inputs' hold from the top's mean again; flat hold +2.5 ps (scan_out[5]) and +11.4 ps at the stream outputs; S3 +26.7 ps; flat skew 84.4 ps; sign-off timing of the top passes (--only timing); flow's misses from its input offsets
+2026-12-25 17:35,lra_tile,final,0.0498,0.000,0.0137,0,,6739.0,,scratch build: tree with a 60 ps skew limit; mean insertion 167.2 ps SS and 99.8 ps FF (175.1 and 106.6); sign-off timing passes; SLVT clock buffers and other settings of the builder tried at the tree stage (run record of the stream outputs)
