@@ -39,3 +39,7 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 17:57,lra_unit,final,-0.0004,-0.0004,0.0028,0,,135112.0,,scratch build r7: stream gates left to repair and a BUFx12f hub; S3 +2.7 ps after repair resized a gate; undone
 2026-12-25 18:31,lra_unit,final,-0.0155,-0.0361,-0.0035,0,,135112.0,,scratch build r8: inputs' hold from the top's mean again; flat hold +2.5 ps (scan_out[5]) and +11.4 ps at the stream outputs; S3 +26.7 ps; flat skew 84.4 ps; sign-off timing of the top passes (--only timing); flow's misses from its input offsets
 2026-12-25 17:35,lra_tile,final,0.0498,0.000,0.0137,0,,6739.0,,scratch build: tree with a 60 ps skew limit; mean insertion 167.2 ps SS and 99.8 ps FF (175.1 and 106.6); sign-off timing passes; SLVT clock buffers and other settings of the builder tried at the tree stage (run record of the stream outputs)
+2026-12-25 19:03,lra_tile,signoff,0.0573,0.000,0.0136,0,0,6739.0,68.9,make signoff on a clean clone of d61eadf: SIGNOFF PASS with --record (28 checks); tile tree with a 60 ps skew limit; 26,676 placed cells
+2026-12-25 20:15,lra_unit,signoff,0.0827,0.000,0.0112,0,0,135112.0,56.6,make signoff on a clean clone of d61eadf (92 min): SIGNOFF PASS with --record (30 checks); every own check passes; flat hold +2.5 ps (stream outputs +11.4 ps); S3 +26.7 ps; idle power 12.8%; layout equal to scratch r8
+2026-12-25 19:58,lra_tile,release,0.0573,0.000,0.0136,0,0,6739.0,68.9,signoff run --release on the clean build of d61eadf: SIGNOFF PASS (29 checks)
+2026-12-25 20:43,lra_unit,release,0.0827,0.000,0.0112,0,0,135112.0,56.6,signoff run --release on the clean build of d61eadf: SIGNOFF PASS (31 checks)

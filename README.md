@@ -21,36 +21,39 @@ picture is drawn from the routed DEF by `flow/picture.tcl`.
 
 ## Status
 
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of
-commit f169103, with `--record` (record in
-[runs/2026-12-25-signoff-together.rst](runs/2026-12-25-signoff-together.rst)):
-`lra_tile` with 28 checks passed and `lra_unit` with 30. Of the project's own
-checks, flat timing is open: hold at FF misses by 19.5 ps at 131 result
-outputs, which stands in [signoff/pending](signoff/pending) with its cause
-and the attempts made (run record of the clock trunk). Every other own check
-passes. The design is therefore not signed off as a whole.
+**Release 1.1** is the layout of commit d61eadf, from which every figure in
+this file comes (record in
+[runs/2026-12-25-stream-outputs.rst](runs/2026-12-25-stream-outputs.rst)).
+One `make signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty
+build folder gives SIGNOFF PASS for `lra_tile` (28 checks) and for
+`lra_unit` (30 checks), and every one of the project's own checks
+passes, flat timing across the hierarchy included. The pending list
+([signoff/pending](signoff/pending)) is empty. The release runs
+(`signoff run --release` on that build) give SIGNOFF PASS for `lra_tile`
+(29 checks) and for `lra_unit` (31 checks).
 Sign-off is the installed command `signoff`; only its SIGNOFF PASS counts.
 
-**Release 1.0** is the layout of commit f169103, from which every figure in
-this file comes. Its release runs (`signoff run --release`, after the
-whole runs of `make signoff` had passed at both levels) give SIGNOFF PASS for `lra_tile`
-(29 checks) and for `lra_unit` (31 checks). The project's own flat hold check
-at the result outputs stays open, as above. The hand-off views are built by
-`make handoff` (below), and the integration notes in
-[doc/integration.rst](doc/integration.rst) say how to take them into a
-chip.
+Against release 1.0 (commit f169103, figures kept in
+[runs/2026-12-25-signoff-together.rst](runs/2026-12-25-signoff-together.rst)),
+the stream outputs leave their registers through one gate and one port
+buffer and the registers have a clock branch of their own, and the tile's
+tree is built with a 60 ps skew limit. Flat hold at the stream outputs went
+from −19.5 ps to +11.4 ps at FF, and design review S3 from +10.4 ps to
++26.7 ps at SS. The hand-off views are built by `make handoff` (below), and
+the integration notes in [doc/integration.rst](doc/integration.rst) say how
+to take them into a chip.
 
 **RTL freeze** is declared at commit bb78cd3. Later RTL changes need a
 reason from a report, a review or a failing test. None was made since.
 
 | Level | Die | Core | Utilization |
 | --- | --- | --- | --- |
-| `lra_tile` | 119.34 × 59.67 um, 7,121.0 um² | 117.18 × 57.51 um, 6,739.0 um² | 69.5% (cells over the core, routed) |
+| `lra_tile` | 119.34 × 59.67 um, 7,121.0 um² | 117.18 × 57.51 um, 6,739.0 um² | 68.9% (cells over the core, routed) |
 | `lra_unit` | 638.82 × 214.38 um, 136,950.2 um² | 636.66 × 212.22 um, 135,112.0 um² | 56.6% (cells, SRAMs and tiles over the core, routed) |
 
 ## Targets and results
 
-Every figure is from `make signoff` on a clean checkout of commit f169103
+Every figure is from `make signoff` on a clean checkout of commit d61eadf
 (the whole sign-off of each level and the project's checks on the final
 netlists), unless the row names another run. SRAM timing, power and drop
 rest on the typical-only fakeram views and are estimates.
@@ -61,47 +64,59 @@ rest on the typical-only fakeram views and are estimates.
 | Lanes per tile | 16 to 32 | 32 | RTL |
 | Results bit-exact against the model | every beat | all 12 unit and 11 tile runs pass | `make test` |
 | Broadcast latency and same-entry updates (architecture) | 5 cycles to all eight tiles; no stall | assertions hold in every run | `make check-assertions` |
-| Setup at SS with 5% OCV, func | ≥ 0 | tile +46.4 ps, top +105.2 ps | whole sign-off of each level |
-| Setup at SS, shift | ≥ 0 | tile +3,685 ps, top +460.1 ps | whole sign-off of each level |
-| Hold at FF | ≥ 0 | tile +13.6 ps, top +12.9 ps | whole sign-off of each level |
-| Flat setup across the hierarchy, func and shift | ≥ 0 | +35.5 ps and +455.8 ps at SS | `make check-flat-timing` |
-| Flat hold across the hierarchy, func and shift | ≥ 0 | −19.5 ps at FF at 131 result outputs (**miss**) | `make check-flat-timing` |
-| Clock insertion from core_clk, flat | ≤ 595 ps | 425.3 ps at SS | `make check-clock-flat` |
-| Clock skew, flat | ≤ 100 ps | 85.2 ps at SS | `make check-clock-flat` |
-| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | +10.4 ps and +31.0 ps at SS | `make check-clock-flat` |
-| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met; port registers within 8.2 ps of the mean | whole sign-off of `lra_unit` |
-| SLVT share | ≤ 25% | 0% of 266,335 cells | `make check-slvt-unit CHECK_STAGE=final` |
-| Idle standard-cell power against full load, TT | ≤ 15% | 12.6% (12.64 against 99.97 mW of standard cells) | `make check-idle-power`, `make power-reports` |
-| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 1.62% VDD and 1.46% VSS | whole sign-off of each level |
+| Setup at SS with 5% OCV, func | ≥ 0 | tile +57.3 ps, top +82.7 ps | whole sign-off of each level |
+| Setup at SS, shift | ≥ 0 | tile +3,716 ps, top +457.2 ps | whole sign-off of each level |
+| Hold at FF | ≥ 0 | tile +13.6 ps, top +11.2 ps | whole sign-off of each level |
+| Flat setup across the hierarchy, func and shift | ≥ 0 | +16.3 ps and +446.4 ps at SS | `make check-flat-timing` |
+| Flat hold across the hierarchy, func and shift | ≥ 0 | +2.5 ps and +2.5 ps at FF (`scan_out[5]`); stream outputs +11.4 ps | `make check-flat-timing`, `make stream-table` |
+| Clock insertion from core_clk, flat | ≤ 595 ps | 416.1 ps at SS | `make check-clock-flat` |
+| Clock skew, flat | ≤ 100 ps | 84.4 ps at SS | `make check-clock-flat` |
+| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | +26.7 ps and +61.1 ps at SS | `make check-clock-flat`, `make stream-table` |
+| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met; port registers within 35.3 ps of the mean | whole sign-off of `lra_unit` |
+| SLVT share | ≤ 25% | 0% of 262,012 cells | `make check-slvt-unit CHECK_STAGE=final` |
+| Idle standard-cell power against full load, TT | ≤ 15% | 12.8% (12.71 against 99.18 mW of standard cells) | `make check-idle-power`, `make power-reports` |
+| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 1.32% VDD and 1.27% VSS | whole sign-off of each level |
 | Router and DRC violations | 0 | 0 at both levels | whole sign-off of each level |
-| Power at TT, workload | none | tile 6.55 mW, top 137.1 mW with the tiles (sign-off); 129.97 mW full load and 42.64 mW idle with the SRAMs at 3 mW each (power reports) | whole sign-off, `make power-reports` |
-| Placed cells, flat | about 206,000 | 266,335 (8 × 27,189 + 48,823) | `make census-tile`, `make census-unit` |
-| Tile cells | about 24,000 | 20,699 synthesized, 27,189 placed | tile sign-off |
-| Top cells of its own | about 14,000 | 26,338 synthesized, 48,823 placed | top sign-off |
+| Power at TT, workload | none | tile 6.36 mW, top 135.6 mW with the tiles (sign-off); 129.18 mW full load and 42.71 mW idle with the SRAMs at 3 mW each (power reports) | whole sign-off, `make power-reports` |
+| Placed cells, flat | about 206,000 | 262,012 (8 × 26,676 + 48,604) | `make census-tile`, `make census-unit` |
+| Tile cells | about 24,000 | 20,699 synthesized, 26,676 placed | tile sign-off |
+| Top cells of its own | about 14,000 | 26,220 synthesized, 48,604 placed | top sign-off |
 | Line and branch coverage | ≥ 90% | tile 100% and 100%, top 100% and 99.6% | sign-off coverage |
 | Mutants caught | ≥ 85% and 70% (control) | tile 100% and 95%, top 93.3% and 95% | sign-off mutants, default draw |
 | Scan shift through every chain | every chain | 4 tile chains, 9 top chains of 84 to 8,117 flops | `make check-scan-unit CHECK_STAGE=final` |
 | No control output unknown after reset | four-state | pass on RTL and final netlists | `make check-reset-*` |
 
-The flat design has 266,335 placed cells against the estimate of about
+The flat design has 262,012 placed cells against the estimate of about
 206,000. The tile holds 32 lanes, the most the requirements accept, in
-20,699 synthesized cells, and adds 4,733 hold buffers, mostly on the scan
+20,699 synthesized cells, and adds 4,059 hold buffers, mostly on the scan
 paths and the input registers. The top's own logic is larger than planned
 because of the 2,048-bit u store and the per-kind fill holding registers,
-and it carries 18,530 repair buffers on the nets that cross a tile row or an
-arm of the 637-um die. Placement no longer keeps the buffers that it tries,
-which took the top from 57,841 to 48,823 placed cells (cell census in the
-physical design document).
+and it carries 18,443 repair buffers on the nets that cross a tile row or an
+arm of the 637-um die (cell census in the physical design document).
+The top's worst setup path is the port-to-port path from `core_rst_n`
+through the handshake gate to `res_valid` (+82.7 ps, +105.2 ps in release
+1.0), which now carries the hold buffers that the flow puts on `core_rst_n`,
+and the stream registers sit up to 35.3 ps from the top's mean arrival at
+FF (8.2 ps before), within sign-off's 55.6 ps.
 
 ## Known limitations
 
-- Flat hold at the result outputs misses by 19.5 ps at FF. The flat port
-  reference is a tile register, reached through up to 400 um of trunk, and
-  comes about 40 ps after the result registers at SS and FF alike, while
-  the outputs must also be valid 521 ps after the `core_clk` edge at SS
-  (design review S3, met by 10.4 ps). Every hold cell on an output costs
-  about twice its FF delay at SS. Sign-off's hold at the same outputs, from
-  the top's view, passes.
+- Flat timing holds the stream outputs against the mean arrival over every
+  register of the unit, while sign-off counts the top's ports from the
+  top's own registers. The flow holds the outputs 25 ps longer and times
+  the inputs 100 ps later for setup to cover the difference. Those input
+  offsets are pessimistic now, so the flow's own final report shows setup
+  misses of up to 15.5 ps on `res_ready` and `fill_kind` paths and a hold
+  miss of 3.5 ps on `core_rst_n` to `res_valid`, which flat timing finds
+  at +57.5, +64.5 and +18.9 ps and sign-off does not report.
+- The stream registers' branch has fixed points and three delay cells, set
+  from flat timing of the routed layout. The placement estimate of the
+  clock-tree stage puts the branch about 30 ps late at SS, so a change of
+  the floorplan or of the tile's clock tree needs a routed run and the
+  stream table to set them again.
+- Flat hold at the stream outputs stays below the 15 ps that release 1.1
+  aimed at (`res_valid` +11.4 ps, the results +14.0 ps), and flat hold at
+  `scan_out[5]` in func mode is +2.5 ps. Design review S3 keeps +26.7 ps.
 - The top's mutant draws leave survivors that no run at the ports can see;
   they are listed with their reasons in the test plan.
 - `lra_unit` does not support tiles built with fewer than 32 lanes.
@@ -157,7 +172,8 @@ another. The integration notes (Hand-off views) say how each view is made.
 ## Tools
 
 The project needs the sign-off command `signoff`, OpenROAD (pictures and the
-floorplan check), KLayout (GDS merge), Verilator, Python 3 with NumPy, and
+floorplan check), KLayout (GDS merge), Verilator, Python 3 with NumPy, Tcl
+with tcllib (the stream table), and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions and the step that
 each one runs.
