@@ -11,6 +11,10 @@ synthesize = $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1
 layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 && \
   ! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(2)
 
+# tool settings at the stage scripts' hook points
+export HOOK_before_repair := tools/hooks/before_repair.tcl
+LAYOUT_HOOKS := $(HOOK_before_repair)
+
 EQUIVALENCE_JOB := tools/eqcheck.yml
 
 comma := ,
