@@ -16,9 +16,4 @@ foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
 # sizes crowd the pins, as in the kit's own flow
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL*}
 
-# tool-specific steps, from the files that tools/tools.mk names
-proc hook {name} {
-  if {[info exists ::env(HOOK_$name)] && $::env(HOOK_$name) ne ""} {
-    uplevel #0 [list source $::env(HOOK_$name)]
-  }
-}
+source flow/hook.tcl

@@ -4,7 +4,7 @@ TILE_RTL := $(sort $(wildcard $(TILE_RTL_DIR)/*.v))
 TILE_SDC := sdc/lra_tile.sdc
 TILE_FUNC_SDC := sdc/lra_tile_func.sdc
 TILE_SDC_FILES := $(TILE_SDC) $(TILE_FUNC_SDC) sdc/lra_tile_common.sdc
-TILE_KIT := flow/asap7.tcl flow/tile_settings.tcl $(TILE_SDC_FILES)
+TILE_KIT := flow/asap7.tcl flow/hook.tcl flow/tile_settings.tcl $(TILE_SDC_FILES) $(LAYOUT_HOOKS)
 
 # the settings that every layout session of the tile reads
 TILE_ENV := BUILD=$(TILE) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=
@@ -73,14 +73,14 @@ $(TILE)/cts.odb: $(TILE)/cts.sum
 
 # global route with repair, detailed route and a hold round on the extracted wires
 $(TILE)/route.sum: FORCE | $(TILE)/cts.odb
-	$(call content_sum,$(TILE)/cts.odb $(TILE_KIT) flow/tile_route.tcl)
+	$(call content_sum,$(TILE)/cts.odb $(TILE_KIT) flow/tile_route.tcl flow/route.tcl)
 
 $(TILE)/route.odb: $(TILE)/route.sum
 	$(TILE_ENV) $(call layout,flow/tile_route.tcl,$(TILE)/route.log)
 
 # fill, final database and DEF, extraction and the timing summary
 $(TILE)/finish.sum: FORCE | $(TILE)/route.odb
-	$(call content_sum,$(TILE)/route.odb $(TILE_KIT) flow/tile_finish.tcl)
+	$(call content_sum,$(TILE)/route.odb $(TILE_KIT) flow/tile_finish.tcl flow/finish.tcl)
 
 $(TILE)/final.odb: $(TILE)/finish.sum
 	$(TILE_ENV) $(call layout,flow/tile_finish.tcl,$(TILE)/finish.log)

@@ -1,4 +1,5 @@
 source flow/tile_settings.tcl
+source flow/hook.tcl
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 
@@ -61,6 +62,7 @@ foreach corner $timing_corners {
 }
 
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
+hook before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -13,6 +13,7 @@ global_placement -timing_driven -density $place_density
 # scan chains by location, then the buffers that ports and the scan enable need
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
+hook before_repair
 buffer_ports
 repair_design
 hook after_repair

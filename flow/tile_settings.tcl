@@ -53,9 +53,14 @@ set setup_margin 10
 set hold_margin 15
 set routed_hold_margin 10
 
-# routing
+# routing, with the estimates' signal wires from the kit's mean, and the
+# electrical repair run again on the global routes
 set bottom_routing_layer M2
 set route_adjustment 0.25
+set signal_wire_layers {}
+set route_repair_design 1
+set route_setup_options {}
+set routed_setup_repair 0
 
 # fill, with no decap, which can break the spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

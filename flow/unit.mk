@@ -3,7 +3,7 @@ UNIT_TOP_FILE := rtl/lra_unit.v
 UNIT_SDC := sdc/lra_unit.sdc
 UNIT_SDC_FILES := $(UNIT_SDC) sdc/lra_unit_func.sdc sdc/lra_unit_common.sdc
 UNIT_RTL := $(sort $(wildcard rtl/*.v))
-UNIT_KIT := flow/asap7.tcl flow/unit_settings.tcl $(UNIT_SDC_FILES)
+UNIT_KIT := flow/asap7.tcl flow/hook.tcl flow/unit_settings.tcl $(UNIT_SDC_FILES) $(LAYOUT_HOOKS)
 
 # The SRAMs have one typical view, which stands for every corner.
 UNIT_SRAMS := fakeram_256x128 fakeram7_256x32 fakeram7_256x256 fakeram7_128x64 fakeram_256x64
@@ -120,7 +120,7 @@ $(UNIT)/unit_placed.png: $(UNIT)/place.odb
 UNIT_LATE_KIT := $(UNIT_KIT) $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_SS.lib $(TILE_VIEWS)/lra_tile_FF.lib
 
 # clock tree with the root gates and SRAM clock pins, then setup and hold repair
-$(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb
+$(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb $(TILE_VIEWS)/lra_tile_FF.lib $(TILE_VIEWS)/lra_tile_TT.lib
 	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl)
 
 $(UNIT)/cts.odb: $(UNIT)/cts.sum
@@ -128,14 +128,14 @@ $(UNIT)/cts.odb: $(UNIT)/cts.sum
 
 # global route with repair, detailed route on M2 to M7 and a hold round on the extracted wires
 $(UNIT)/route.sum: FORCE | $(UNIT)/cts.odb
-	$(call content_sum,$(UNIT)/cts.odb $(UNIT_LATE_KIT) flow/unit_route.tcl)
+	$(call content_sum,$(UNIT)/cts.odb $(UNIT_LATE_KIT) flow/unit_route.tcl flow/route.tcl flow/unit_stream.tcl)
 
 $(UNIT)/route.odb: $(UNIT)/route.sum
 	$(UNIT_ENV) $(call layout,flow/unit_route.tcl,$(UNIT)/route.log)
 
 # fill, final database and DEF, extraction and the timing summary
 $(UNIT)/finish.sum: FORCE | $(UNIT)/route.odb
-	$(call content_sum,$(UNIT)/route.odb $(UNIT_LATE_KIT) flow/unit_finish.tcl)
+	$(call content_sum,$(UNIT)/route.odb $(UNIT_LATE_KIT) flow/unit_finish.tcl flow/finish.tcl)
 
 $(UNIT)/final.odb: $(UNIT)/finish.sum
 	$(UNIT_ENV) $(call layout,flow/unit_finish.tcl,$(UNIT)/finish.log)

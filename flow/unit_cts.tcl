@@ -1,4 +1,5 @@
 source flow/unit_settings.tcl
+source flow/hook.tcl
 source flow/unit_stream.tcl
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
@@ -362,6 +363,7 @@ for {set round 0} {1} {incr round} {
 }
 
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
+hook before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

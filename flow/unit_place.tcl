@@ -151,6 +151,7 @@ foreach chain [dict get $scan_chains core_clk] {
 # Setup is repaired here already, because most of the top's paths cross a
 # tile row or an arm, and the buffers of the electrical repair are too weak
 # for that distance.
+hook before_repair
 estimate_parasitics -placement
 buffer_ports
 repair_design

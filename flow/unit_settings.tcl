@@ -105,7 +105,16 @@ set routed_hold_margin 10
 # its tracks.
 set bottom_routing_layer M2
 set route_adjustment 0.0
-set route_setup_moves unbuffer,sizeup,swap,buffer,vt_swap,clone,split
+
+# The electrical repair is left to the earlier stages. On the global routes
+# it buffered some 40,000 nets against crosstalk on the wires over the
+# tiles, which no limit asks for, and the die overflowed. Setup repair keeps
+# every cell in its row (a fixed sequence of moves), because with cell moves
+# it undid itself on the long adapter bus to the far tiles and left -84 ps.
+# Setup is repaired again on the extracted wires.
+set route_repair_design 0
+set route_setup_options {-sequence unbuffer,sizeup,swap,buffer,vt_swap,clone,split}
+set routed_setup_repair 1
 
 # fill, with no decap, which can break the spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,92 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+source flow/hook.tcl
+
+# setup at SS and hold at FF, as in the clock tree stage
+define_corners {*}$timing_corners
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach corner $timing_corners {
+  foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+set_dont_use $dont_use_cells
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[llength $signal_wire_layers] > 0} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build/reports
+
+proc report_slack {} {
+  foreach corner $::timing_corners {
+    puts [format "%s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene $corner] \
+      [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+}
+
+proc route_details {} {
+  detailed_route -output_drc $::build/reports/route_drc.rpt -bottom_routing_layer $::bottom_routing_layer \
+    -top_routing_layer $::top_routing_layer
+}
+
+# global route
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack
+
+# repair on the global routes, which are then mended where cells moved
+global_route -start_incremental
+hook before_repair
+if {$route_repair_design} {
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_slack
+
+route_details
+
+# The extracted wires differ from the global routes, so the layout is
+# repaired once more. The new cells are routed around the standing wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/route.spef
+}
+report_slack
+global_route -start_incremental
+routed_changes
+if {$routed_setup_repair} {
+  repair_timing -setup -setup_margin $routed_setup_margin {*}$route_setup_options
+}
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+route_details
+
+# The technology LEF of the kit has no antenna rules and the library no
+# diode, so there is nothing to repair and the check must find nothing.
+set antennas [check_antennas -report_file $build/reports/antenna.rpt]
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rules"
+}
+
+write_db $build/route.odb
+write_def $build/route.def
