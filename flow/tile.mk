@@ -64,9 +64,9 @@ $(TILE)/reports/place_summary.txt: $(TILE)/report.sum
 	$(TILE_ENV) CORNER=SS STAGE=place FUNC_SDC=$(TILE_FUNC_SDC) $(call layout,flow/tile_report.tcl,$(TILE)/report.log)
 	@cat $@
 
-# clock tree, then setup repair at SS and hold repair at FF
+# clock tree, scan order by clock leaf, then setup repair at SS and hold repair at FF
 $(TILE)/cts.sum: FORCE | $(TILE)/place.odb
-	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_cts.tcl)
+	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_cts.tcl flow/scan_order.tcl)
 
 $(TILE)/cts.odb: $(TILE)/cts.sum
 	$(TILE_ENV) $(call layout,flow/tile_cts.tcl,$(TILE)/cts.log)

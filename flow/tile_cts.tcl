@@ -61,6 +61,10 @@ foreach corner $timing_corners {
   report_clock_latency -scenes $corner
 }
 
+# chains again by clock leaf, so that few scan hops cross leaves
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
 hook before_repair
 repair_design

@@ -17,5 +17,19 @@ set outside [at_mean_arrival core_clk]
 set budget [expr {0.6 * $period}]
 set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# Input hold follows the top's earliest launch at the tile pins, in flat
+# timing of the routed top at FF, less 10 ps for the early to late spread of
+# the top's clock at the tile's clock pin. The activation data and scale
+# arrive 9.7 ps after the mean register clock, so they keep 0.
+set_input_delay {*}$outside -min 1 [get_ports {act_valid act_en act_token[*] act_first act_last act_swap}]
+set_input_delay {*}$outside -min 17 [get_ports {wgt_data[*] wgt_scale[*]}]
+set_input_delay {*}$outside -min 9 [get_ports wgt_valid]
+set_input_delay {*}$outside -min 53 [get_ports {adp_data[*] adp_scale[*] adp_op[*]}]
+set_input_delay {*}$outside -min 4 [get_ports {adp_valid adp_sel}]
+set_input_delay {*}$outside -min 67 [get_ports {cfg_single cfg_adapter cfg_lsb_exp[*]}]
+set_input_delay {*}$outside -min 120 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 126 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 36 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
