@@ -11,20 +11,23 @@ set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 # the flow repairs only their hold and leaves their setup to the shift mode
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# Flat timing takes the mean register arrival over every tile register as
-# the port reference, and found it about 26 ps later at SS and 19 ps later
-# at FF than the top's own mean, which sign-off and the flow count from.
-# Once the tree stands, the flow times the stream inputs against a later
-# reference too, and it holds the stream outputs 25 ps and the scan outputs
-# 20 ps longer, as an external hold time, on top of its own hold margin. The
-# inputs keep their hold from the top's mean, which sign-off checks and
-# which is the earlier one. core_rst_n is timed 40 ps later only, because it
-# also reaches the stream outputs through the handshake gates, whose
-# port-to-port window the full offset closed.
+# Flat timing counts the ports from the mean arrival over every register of
+# the unit, tiles included, which the release 1.1 layout put 26 ps after the
+# top's own mean at SS and 19 ps after it at FF. Once the tree stands, the
+# flow times every core input 30 ps later than sign-off for setup (the SS
+# difference and 4 ps for a new tree), and holds the stream outputs 25 ps and
+# the scan outputs 20 ps longer (the FF difference and 6 ps, since hold reads
+# up to 6 ps worse flat than within a level). The inputs keep sign-off's hold
+# from the top's mean, which is the earlier reference, but for core_rst_n:
+# its port-to-port path through the handshake gates to res_valid and
+# fill_ready has the flat reference at both ends, so there the output
+# offset is matched by a 25 ps later reset, and its other ends, the reset
+# synchronizers, keep over 35 ps of hold at sign-off.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_input_delay {*}$core -max 600 $fill_inputs
-  set_input_delay {*}$core -max 655 [get_ports res_ready]
-  set_input_delay {*}$core -max 340 [get_ports core_rst_n]
+  set_input_delay {*}$core -max 530 $fill_inputs
+  set_input_delay {*}$core -max 585 [get_ports res_ready]
+  set_input_delay {*}$core -max 330 [get_ports core_rst_n]
+  set_input_delay {*}$core -min 25 [get_ports core_rst_n]
 }
 set_output_delay {*}$core -min -25 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
 set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
