@@ -303,8 +303,12 @@ if {$root_buffer eq "NULL"} {
 }
 set branch_net [[$root_buffer findITerm Y] getNet]
 set index 0
+set clock_x [ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set clock_y [ord::dbu_to_microns [$clock_box yMin]]
 foreach point $stream_branch_points {
-  set branch_net [add_stage $block $stream_branch_buffer stream_clock_[incr index] {*}$point $branch_net]
+  lassign $point dx dy
+  set branch_net [add_stage $block $stream_branch_buffer stream_clock_[incr index] \
+    [expr {$clock_x + $dx}] [expr {$clock_y + $dy}] $branch_net]
 }
 
 set index 0
@@ -333,31 +337,19 @@ foreach strip $strips {
   }
 }
 
-# Delay cells at the head of the branch set the registers' arrival. Their
-# number comes from flat timing of the routed layout, since the placement
-# estimate here puts the long branch wires about 30 ps late at SS.
-proc port_slack {from ports kind scene} {
-  set worst 1e9
-  foreach path [find_timing_paths -from $from -to $ports -path_delay $kind -scenes $scene \
-                  -group_path_count [llength $ports] -endpoint_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
+# Delay cells at the head of the branch set the registers' arrival. This
+# stage puts in the count of the settings, and the route stage sets it again
+# on the extracted wires, since the placement estimate here puts the long
+# branch wires about 30 ps late at SS.
 detailed_placement
 estimate_parasitics -placement
-set head [$block findInst stream_clock_1]
-for {set round 0} {1} {incr round} {
-  set hold [port_slack $stream_clock_pins $stream_ports min FF]
-  set s3 [port_slack $stream_clock_pins $stream_ports max SS]
-  puts [format "stream branch %d: outputs hold %.1f ps at FF, setup %.1f ps at SS" $round $hold $s3]
-  if {$round == $stream_delay_cells} {
+for {set count 0} {1} {incr count} {
+  lassign [stream_figures $stream_clock_pins $stream_ports] hold s3
+  puts [format "stream branch, %d delay cells: outputs hold %.1f ps at FF, setup %.1f ps at SS" $count $hold $s3]
+  if {$count == $stream_delay_cells} {
     break
   }
-  lassign [$head getLocation] x y
-  insert_buffer -buffer_cell $trunk_delay_cell -load_pins [get_pins [$head getName]/A] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name stream_clock_delay
+  add_stream_delay $block
   detailed_placement
   estimate_parasitics -placement
 }

@@ -72,16 +72,27 @@ set trunk_balance_rounds 4
 set trunk_delay_cell BUFx4_ASAP7_75t_L
 
 # The stream output registers hang on a branch of their own, whose stages
-# stand at these points (um) between the root buffer and the registers, so
-# that long wires set much of its delay. The delay cells at its head clock
-# the registers near the mean arrival of the tile registers at FF and about
-# 25 ps ahead of it at SS, as flat timing of the routed layout reads them.
-set stream_branch_points {{300 120} {360 20} {340 110} {366 10}}
+# stand at these points (um from the core_clk pin) between the root buffer
+# and the registers, so that long wires set much of its delay. The delay
+# cells at its head clock the registers near the mean arrival of the tile
+# registers at FF and ahead of it at SS.
+set stream_branch_points {{-20 120} {40 20} {20 110} {46 10}}
 set stream_branch_buffer BUFx16f_ASAP7_75t_L
 set stream_leaf_buffers {4 BUFx2_ASAP7_75t_L 12 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L}
 set stream_leaf_size 24
 set stream_leaf_width 20
 set stream_delay_cells 3
+
+# On the extracted wires the route stage sets the count again, and the last
+# cell from this list, for the most over these aims (ps): hold of the stream
+# outputs at FF and design review S3 at SS, both by the flow's constraints.
+# On the first routed layouts of release 1.2 the results' flat hold read
+# about 5 ps over the flow's figure here, and S3 lost 7 to 8 ps in the
+# routed repair and the last detailed route that follow the count.
+set stream_delay_last_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set stream_hold_aim 12
+set stream_s3_aim 18
 set stream_port_buffer BUFx6f_ASAP7_75t_L
 set stream_gates {INV INVx4_ASAP7_75t_L NOR2 NOR2x2_ASAP7_75t_L}
 set stream_register_distance 10
