@@ -72,6 +72,9 @@ foreach corner $timing_corners {
 report_slack
 global_route -start_incremental
 routed_changes
+if {$routed_repair_design} {
+  repair_design -slew_margin $routed_slew_margin
+}
 if {$routed_setup_repair} {
   repair_timing -setup -setup_margin $routed_setup_margin {*}$route_setup_options
 }

@@ -61,6 +61,7 @@ set signal_wire_layers {}
 set route_repair_design 1
 set route_setup_options {}
 set routed_setup_repair 0
+set routed_repair_design 0
 
 # fill, with no decap, which can break the spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -127,5 +127,12 @@ set route_repair_design 0
 set route_setup_options {-sequence unbuffer,sizeup,swap,buffer,vt_swap,clone,split}
 set routed_setup_repair 1
 
+# On the release 1.2 layout an SRAM data input behind a BUFx2 ended at
+# 324 ps of slew at SS in sign-off, over the 320 ps limit, after the routed
+# repairs, so the electrical repair runs once more on the extracted wires,
+# with 5% of each slew limit in hand.
+set routed_repair_design 1
+set routed_slew_margin 5
+
 # fill, with no decap, which can break the spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
