@@ -155,9 +155,10 @@ held against the specification as it then stood.
        with the stream output registers clocked at 350 to 380 ps. The
        layout times the stream outputs from the port as well. Their
        registers stand at the pins behind one gate and one port buffer and
-       have a clock branch of their own, about 25 ps ahead of the tiles'
-       registers at SS and level with them at FF, where flat timing holds
-       the outputs.
+       have a clock branch of their own, whose delay cells the route stage
+       sets on the extracted wires. It clocks them 10 to 19 ps ahead of the
+       mean over every register at SS and 6 to 12 ps after it at FF, where
+       flat timing holds the outputs.
      - The flat clock check times the outputs from the port at SS, TT and
        FF (``make check-clock-flat``), and ``make stream-table`` lists every
        stream port

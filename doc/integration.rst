@@ -16,13 +16,10 @@ Hand-off views
 into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
 session logs and constraint comparisons into ``build/handoff/logs``. Each
 file name begins with its level (``LEVEL`` below). The views of this
-release were built by ``make handoff`` in the clean build of commit d61eadf,
-right after its ``make signoff``, with the stand-alone constraint writer of
-commit b82a945, in 1 min 45 s at two threads, and all twelve stand-alone
-constraint files passed their comparison. The writer of release 1.0 failed
-it on this layout, at the hold of ``core_rst_n`` (53.4 ps against 47.7 ps),
-because its worst path now runs through a handshake gate to ``res_valid``
-and carries the credits of both ports.
+release were built by ``make handoff`` in the clean build of commit 225ab58,
+right after its ``make signoff``, in 1 min 14 s at two threads, and all
+twelve stand-alone constraint files passed their comparison (largest
+difference 0.001 ps).
 
 .. list-table::
    :header-rows: 1
@@ -96,17 +93,17 @@ transition of 0 ps.
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``lra_tile`` ``core_clk``
-     - 135.2 / 168.1
-     - 100.7 / 125.8
-     - 80.8 / 103.3
+     - 135.7 / 169.4
+     - 100.4 / 127.0
+     - 80.5 / 103.7
    * - ``lra_unit`` ``core_clk``
-     - 314.6 / 418.6
-     - 235.0 / 313.1
-     - 189.3 / 254.2
+     - 319.1 / 407.5
+     - 237.1 / 309.4
+     - 191.0 / 254.5
    * - ``lra_unit`` ``ring_clk``
-     - 47.1 / 53.9
-     - 36.3 / 41.8
-     - 30.4 / 35.4
+     - 47.9 / 53.0
+     - 37.2 / 41.3
+     - 31.2 / 35.1
 
 The timing model cannot keep exceptions that end at pins inside the block,
 so the top's model gives ``core_rst_n`` setup and hold arcs against
@@ -136,6 +133,51 @@ every port, must agree to 0.001 ps, or the target fails. Paths inside the
 level are compared through the level's worst and total slack only. These
 slacks come from the layout tool's timer on the flow's SPEF, so they differ
 by a few ps from the sign-off run's, which extracts its own.
+
+Flow constraints against sign-off
+---------------------------------
+
+The layout flow reads each level's constraints with a few margins of its
+own (``sdc/lra_unit.sdc``), which sign-off and the hand-off views do not
+carry. They stand for the difference between flat timing's port reference,
+the mean clock arrival over every register of the unit, and the top's own
+mean, from which sign-off counts. On the release 1.2 layout the flat
+reference comes about 30 ps later at SS and 25 ps later at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Flow
+     - Sign-off and the views
+   * - Core inputs, setup
+     - 30 ps later
+     - the budget from the top's mean
+   * - Stream outputs, hold
+     - 25 ps longer
+     - 0 ps from the top's mean
+   * - Scan outputs on ``core_clk``, hold
+     - 20 ps longer
+     - 0 ps from the top's mean
+   * - ``core_rst_n``, hold
+     - 25 ps later
+     - 0 ps from the top's mean
+
+The later hold of ``core_rst_n`` matches the output offset on its
+port-to-port path to ``res_valid`` and ``fill_ready``, whose two ends share
+the flat reference. At the reset synchronizers, its other ends, the flow
+is 25 ps more optimistic than sign-off, which finds more than 35 ps of hold
+there. The flow also repairs to hold margins of 15 ps (10 ps on the routed
+layout) and a setup margin of 10 ps (5 ps routed). With these margins the
+flow's final report of each level is clean. The figures of the release
+build are in the README.
+
+The tile's input hold budgets are not shares of the period: each input
+group must arrive a stated time after the tile's mean register arrival at
+FF, from 0 ps for the activation data to 126 ps for ``core_rst_n`` (Physical
+design, Scan). The top meets them through the tile's views. A different
+top must do the same.
 
 Placement and pins
 ------------------
@@ -249,13 +291,14 @@ outside these 3%.
      - Run
    * - ``lra_tile``
      - 1%
-     - 0.25% (1.72 mV)
-     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit d61eadf
+     - 0.25% (1.75 mV)
+     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit 225ab58
    * - ``lra_unit``
      - 2%
-     - 1.32% on VDD (9.27 mV) and 1.27% on VSS (8.87 mV), worst at the
-       scale SRAM in the middle of the column
-     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit d61eadf
+     - 1.44% on VDD (10.0 mV), worst at a clock buffer in the column, and
+       1.25% on VSS (8.74 mV), worst at the scale SRAM in the middle of the
+       column
+     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit 225ab58
 
 The drop is computed at TT (0.7 V) with the power of the sign-off workload,
 which adds an assumed 3 mW for each SRAM to the power of its typical view
@@ -299,7 +342,7 @@ are clocked at about the time of the unit's registers.
 Counted flat from the ``core_clk`` port to every register of the top and the
 tiles, the insertion delay must stay within 595 ps and the skew within
 100 ps across the tile boundaries. ``make check-clock-flat`` in ``make
-signoff`` at commit d61eadf, with the netlists and SPEF of both levels,
+signoff`` at commit 225ab58, with the netlists and SPEF of both levels,
 measured:
 
 .. list-table::
@@ -309,14 +352,14 @@ measured:
      - Insertion (ps)
      - Skew (ps)
    * - SS
-     - 416.1
-     - 84.4
+     - 405.1
+     - 68.9
    * - TT
-     - 312.1
-     - 65.7
+     - 308.2
+     - 59.8
    * - FF
-     - 253.5
-     - 56.0
+     - 253.9
+     - 54.8
 
 Port budgets
 ~~~~~~~~~~~~
@@ -388,7 +431,7 @@ both met, a receiver whose registers see the edge no earlier than the
 the router) for its path and setup, whatever the latency inside the unit.
 The L2 side and the router must therefore clock their receiving registers
 no earlier than the edge reaches the ``core_clk`` port.
-``make check-clock-flat`` in ``make signoff`` at commit d61eadf measured at
+``make check-clock-flat`` in ``make signoff`` at commit 225ab58 measured at
 SS:
 
 .. list-table::
@@ -399,22 +442,23 @@ SS:
      - Valid at the pins
      - Slack
    * - results (130 registers)
-     - 356.3 to 362.0 ps
-     - 494.3 ps
-     - +26.7 ps
+     - 364.3 to 373.6 ps
+     - 504.0 ps
+     - +17.0 ps
    * - ``fill_ready``
-     - 356.3 ps
-     - 514.9 ps
-     - +61.1 ps
+     - 364.3 ps
+     - 516.5 ps
+     - +59.5 ps
 
 Each stream output leaves its register through one gate and one port
 buffer, and the stream registers have a clock branch of their own, so that
-the 130 result outputs are valid within 11 ps of each other at SS (``make
+the 130 result outputs are valid within 13 ps of each other at SS (``make
 stream-table`` lists every stream port with its register, clock arrival,
 cells and wires). Flat timing takes its reference as the mean arrival over
 every register of both levels, which lies later than the reference of the
 hand-off constraints (Estimates and model limits). Against it the stream
-outputs hold for at least 11.4 ps at FF (``make check-flat-timing``). A
+outputs hold for at least 8.2 ps at FF (``make check-flat-timing``), the
+results for at least 18.0 ps. A
 result receiver clocked as late as that mean still sees the outputs hold,
 by that margin less its own hold time.
 
@@ -537,7 +581,7 @@ The placed top has nine chains. Core chain *k* enters tile *k* from
 through a strip of the top's flip-flops to ``scan_out[k]`` on the south
 edge. The chains of the signed-off tile hold 1,804, 1,804, 1,804 and 1,802
 flip-flops, 7,214 in all. The lengths below are those of the top's layout
-built by ``make signoff`` at commit d61eadf, as its placement stitched the
+built by ``make signoff`` at commit 225ab58, as its placement stitched the
 chains, and
 ``make check-scan-unit CHECK_STAGE=final`` shifted all nine chains of the final
 netlists with no bit wrong.
@@ -617,8 +661,8 @@ the enables are not held while the chains move. In functional operation
 Between jobs the root gates are closed, so the 57,712 registers of the eight
 tiles see no clock edge, while the top's registers, the trunk up to the root
 gates and the SRAM clock pins keep running. ``make check-idle-power`` in ``make
-signoff`` at commit d61eadf measured the idle standard-cell power on the
-final netlists at 12.8% of full load (12.71 against 99.18 mW at TT), against
+signoff`` at commit 225ab58 measured the idle standard-cell power on the
+final netlists at 13.0% of full load (12.31 against 94.40 mW at TT), against
 the limit of 15%. The figure rests on the following:
 
 * Idle is the last 200 ``core_clk`` cycles (222 ns) of the testbench's

@@ -175,6 +175,25 @@ inverts the shifted data. The two stages of a synchronizer stay next to each
 other in a chain, so that no chain ends on, or branches from, a first stage.
 The tile has one domain and four chains.
 
+Once the clock tree stands, the tile's chains are ordered again by clock
+leaf, because a scan hop within one leaf holds by about 30 ps at FF while
+a hop between leaves can miss by up to the tree's skew. The leaves go to
+the chains in strips across the tile, each chain takes the nearest leaf
+next, a step to a leaf that is clocked later at FF is priced at 5 um a ps,
+and within a leaf the nearest flip-flop comes next. The chains keep their
+ports and lengths, and change leaf 73 to 114 times each.
+
+The tile's input hold budgets come from the top's earliest launch at the
+tile pins, in flat timing of the release 1.1 layout at FF, less 10 ps (half
+the top clock's early-to-late spread at the tile's clock pin, which also
+covers the few ps by which hold reads worse flat). They run from 0 ps after
+the mean register arrival for the activation data (earliest 9.7 ps) to
+126 ps for ``core_rst_n``, with 17 ps for the weight data, 53 ps for the
+adapter data and 67 ps for the job settings (run record of the area and
+power recovery). The top meets them through the tile's views, which carry
+them as hold constraints. With the new chain order they took the tile's
+hold buffers from 4,059 to 1,483.
+
 Views
 ~~~~~
 
@@ -530,7 +549,10 @@ Global placement is timing-driven with a target density of 0.60. It weights
 the late nets but keeps none of the buffers that it tries on the way, which
 were half the top's placed cells when it kept them (see Cell census). The
 scan chains are stitched next, every port gets a buffer, and the design
-rules are repaired. Setup is repaired at this stage already, because most
+rules are repaired. The layout tool's own crosstalk cures are turned off in
+every repair of both levels, since no limit asks for them and sign-off
+times without crosstalk. On the release 1.1 top they were 13,242 of the
+18,407 buffers of this repair, at 33 to 46 um along the buses. Setup is repaired at this stage already, because most
 paths of the top cross an arm or a tile row and the buffers of the rule
 repair are too weak for such distances. Detailed placement follows. Signals
 route on M2 to M7, and clock nets that reach no register on M4 to M7. Before
@@ -589,35 +611,42 @@ The 131 stream registers therefore leave the tree once it stands. Each
 output leaves its register through one gate and one port buffer of fixed
 size beside the pin (``INVx4`` for the results, ``NOR2x2`` for the reset gate
 of ``res_valid`` and ``fill_ready``, ``BUFx6f`` at the pin), and repair leaves
-these cells and nets alone. The registers hang on a branch from the root
-buffer's net: three ``BUFx4`` delay cells, four ``BUFx16f`` stages at fixed
-points in the central column with about 500 um of wire between them, and
-leaf buffers sized to strips of up to 24 registers. On the routed layout the
-result registers are clocked at 357 to 362 ps at SS and 239 to 242 ps at FF,
-about 25 ps ahead of the tile registers' mean at SS and at it at FF, and
-every result output has the same three cells. The number of delay cells
-comes from flat timing of the routed layout, because the placement estimate
-puts the branch about 30 ps late at SS (run record of the stream outputs).
+these cells and nets alone. A gate that also drives the core's logic gets a
+copy that drives the port buffer alone, which 129 of the results need. The
+registers hang on a branch from the root buffer's net: delay cells at its
+head, four ``BUFx16f`` stages at points counted from the ``core_clk`` pin in
+the central column with about 500 um of wire between them, and leaf buffers
+sized to strips of up to 24 registers. The clock-tree stage puts in three
+``BUFx4`` delay cells, and the route stage counts them again on the
+extracted wires, because the placement estimate puts the branch about
+30 ps late at SS. It tries every count within two of three, each with one
+of eight cells last, and keeps the one that leaves the outputs' hold at FF
+and S3 at SS the most over their aims, 12 ps and 18 ps by the flow's
+constraints. On the release 1.2 layout it took four cells, the last a
+``BUFx6f``, and the result registers are clocked at 364 to 374 ps at SS and
+242 to 248 ps at FF, against tile register means of 374 to 397 ps and 234
+to 247 ps.
 
-Flat timing's reference came 26 ps later at SS and 19 ps later at FF than
-the top's own mean, which sign-off and the flow count from. Once the tree
-stands, the flow constraints let the stream inputs arrive 100 ps later for
-setup (40 ps for ``core_rst_n``, which also reaches ``res_valid`` and
-``fill_ready`` through the handshake gates), and they hold the stream outputs
+Flat timing's reference comes about 30 ps later at SS and 25 ps later at FF
+than the top's own mean, which sign-off and the flow count from (26 and
+19 ps on release 1.1). Once the tree stands, the flow constraints let every
+core input arrive 30 ps later for setup, and they hold the stream outputs
 25 ps and the scan outputs 20 ps longer than their budgets ask, on top of
 the flow's hold margin. The inputs keep their hold from the top's mean,
-because sign-off checks it there and it is the earlier reference. Taken
-from the flat reference, 20 ps later, it left 37 fill inputs 3.2 ps short
-of sign-off's hold at FF. The budgets counted from the clock port are the
-design review's own, so the flow's S3 figure equals the flat one. The
-100 ps of the inputs are kept from release 1.0 and are pessimistic now, so
-the flow's own report shows input setup misses that neither flat timing nor
-sign-off finds (run record of the stream outputs).
+because sign-off checks it there and it is the earlier reference, but for
+``core_rst_n``, whose port-to-port path through the handshake gates to
+``res_valid`` and ``fill_ready`` has the flat reference at both ends. It is
+held 25 ps later, which matches the output offset on that path. Taken from
+the flat reference, the inputs' hold left 37 fill inputs 3.2 ps short of
+sign-off's at FF on release 1.1. The budgets counted from the clock port are
+the design review's own, so the flow's S3 figure equals the flat one. With
+these margins the flow's final report of the top is clean, and the
+differences that remain are listed in the integration notes.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The figures are from the placement of ``make signoff`` at commit d61eadf
+The figures are from the placement of ``make signoff`` at commit 225ab58
 (``make report-unit``), at SS with ideal clocks and estimated wires. The
 tiles are timed by the Liberty model of the routed tile and the SRAMs by
 their typical-only model with a 10% derate, so the figures are estimates.
@@ -629,22 +658,22 @@ their typical-only model with a 10% derate, so the figures are estimates.
    * - Figure
      - Value
    * - Cells (with port buffers and repairs, without taps)
-     - 45,142
+     - 35,038
    * - Cell area
-     - 6,665.3 um²
+     - 5,255.8 um²
    * - Utilization (cells, SRAMs and tiles over the core)
-     - 56.2%
+     - 55.1%
    * - LVT share of the cells
-     - 6.1%
+     - 3.0%
    * - Worst negative setup slack, all paths
      - none (0.0 ps)
    * - Worst hold slack at the placement
-     - +5.1 ps
+     - +5.8 ps
 
-Release 1.0 placed 45,371 cells with 4.1% in LVT and +44.6 ps of setup
-slack, against budgets from the clock port that then kept 10 ps in hand.
-The placement of the layout of 06:58, which kept the placer's trial
-buffers, had 60,301 cells (Cell census).
+Release 1.1 placed 45,142 cells with 6.1% in LVT; the crosstalk cures that
+the flow now leaves out account for the difference. Release 1.0 placed
+45,371 cells, and the placement of the layout of 06:58, which kept the
+placer's trial buffers, had 60,301 (Cell census).
 
 Cell census
 ~~~~~~~~~~~
@@ -654,7 +683,8 @@ level by class, at any stage (``CENSUS_STAGE``), and the top's repair
 buffers by the net group of the driver that they serve. Placed cells are all
 instances but taps, end caps, fill, tiles and SRAMs, as sign-off counts
 them. The figures below are from the final layouts of ``make signoff`` at
-commit d61eadf (release 1.1).
+commit 225ab58 (release 1.2); those of release 1.1 are in the run record of
+the area and power recovery.
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +693,8 @@ commit d61eadf (release 1.1).
      - ``lra_tile``
      - ``lra_unit``
    * - Logic from synthesis, and rebuilt by setup repair
-     - 13,449
-     - 18,961
+     - 13,355
+     - 18,900
    * - Tie cells
      - 0
      - 12
@@ -676,36 +706,29 @@ commit d61eadf (release 1.1).
      - 8
    * - Clock tree
      - 411
-     - 399
+     - 387
    * - Hold buffers
-     - 4,059
-     - 2,998
-   * - Port buffers
+     - 1,483
+     - 3,063
+   * - Port buffers, and the stream gates' copies
      - 671
-     - 480
+     - 609
    * - Repair buffers
-     - 796
-     - 18,443
+     - 728
+     - 8,972
    * - Placed cells
-     - 26,676
-     - 48,604
-   * - Taps and end caps
-     - 856
-     - 8,415
+     - 23,938
+     - 39,254
 
 The requirements estimate about 206,000 placed cells for the unit, 24,000
-for each tile and 14,000 for the top. The flat design has 8 × 26,676 +
-48,604 = 262,012. The tile holds 32 lanes, the most that the requirements
-accept, in 20,699 synthesized cells, and its 4,059 hold buffers sit mostly
-on the scan paths (flip-flop output straight into the next scan input,
-timed because the flow leaves ``scan_en`` free) and on the input registers,
-which are clocked up to 20 ps after the mean arrival that the input budgets
-count from. The top's own logic is larger than planned because of the
-2,048-bit u store and the fill holding registers (26,220 synthesized cells),
-and it carries 18,443 repair buffers on nets that cross a tile row or an
-arm. Release 1.0 had 27,189 cells a tile and 48,823 in the top (266,335
-flat); the tile's tree with a skew limit and the stream outputs without
-hold cells account for most of the difference.
+for each tile and 14,000 for the top. The flat design has 8 × 23,938 +
+39,254 = 230,758 (262,012 in release 1.1). The tile holds 32 lanes, the
+most that the requirements accept, in 20,699 synthesized cells. Its hold
+buffers stand mostly on the inputs and on register-to-register paths
+through one inverter, since the scan chains now follow the clock leaves
+(Scan). The top's own logic is larger than planned because of the
+2,048-bit u store and the fill holding registers (26,220 synthesized
+cells), and its repair buffers serve nets that cross a tile row or an arm.
 
 The top's repair buffers by net group, on the final layout, are below. Far
 is the distance from the driver to its farthest load, and spacing that
@@ -720,74 +743,73 @@ distance over the stages on the way.
      - Far (um)
      - Spacing (um)
    * - Tile results to the drain
-     - 904
-     - 3,833
-     - 402
-     - 45
+     - 831
+     - 1,761
+     - 397
+     - 99
    * - Activation arms, repeaters to tiles
-     - 544
-     - 3,956
-     - 231
-     - 46
+     - 551
+     - 2,003
+     - 220
+     - 74
    * - Activation arms, column to repeaters
-     - 279
-     - 1,290
-     - 196
-     - 39
+     - 278
+     - 722
+     - 195
+     - 98
    * - Weight bus, repeaters to tiles
-     - 273
-     - 1,980
-     - 232
-     - 33
+     - 277
+     - 998
+     - 229
+     - 57
    * - Weight bus, column to repeaters
-     - 145
-     - 599
-     - 214
-     - 43
+     - 143
+     - 279
+     - 221
+     - 74
    * - Adapter bus
-     - 81
-     - 1,527
-     - 413
-     - 41
+     - 108
+     - 692
+     - 414
+     - 104
    * - Tile A·x and credits
-     - 272
-     - 1,295
-     - 429
-     - 43
+     - 274
+     - 593
+     - 426
+     - 107
    * - ``scan_en`` tree
      - 1
-     - 307
+     - 205
      - 437
-     - 29
+     - 40
    * - ``test_mode`` tree
      - 1
-     - 40
+     - 19
      - 437
-     - 40
+     - 73
    * - Reset trees
-     - 4
-     - 41
-     - 370
-     - 37
-   * - Other (job settings, SRAM read data, scan chains and the rest)
-     - 1,351
-     - 3,575
-     - 220
-     - 37
+     - 5
+     - 35
+     - 362
+     - 52
+   * - Other (job settings, scan chains and the rest)
+     - 1,074
+     - 1,665
+     - 420
+     - 84
 
 Timing-driven global placement used to keep the buffers that it tries
-between its rounds. They were 28,561 ``BUFx2`` and ``BUFx3`` cells, every 25
-to 35 um along the arms and buses, and the adapter bus to ``u_tile3`` ran
-through fourteen of them. Placement now keeps none, and the repair before
-routing prices long nets as M4 and M5 rather than at the kit's mean of M2
-and M3. The placed top went from 60,301 to 45,383 cells, the routed top from
-57,841 to 48,823, and its repair buffers from 27,804 to 18,530, with the
-``scan_en`` tree down from 866 buffers to 314 (release 1.0). The remaining repeaters stand
-about 30 to 46 um apart, mostly ``BUFx3`` and ``BUFx4``, which is what the
-design-rule repair sets for slew and load at SS. Neither barring the
-buffers up to ``BUFx5`` during that repair nor a 200-um wire limit changed
-their number (18,097 and 18,606 against 18,407 on the same placement), so
-they stand.
+between its rounds: 28,561 ``BUFx2`` and ``BUFx3`` cells every 25 to 35 um,
+in a placement of release 1.0. Placement now keeps none, and the repair
+before routing prices long nets as M4 and M5. In release 1.1 the repairs
+still left 18,443 repeaters about 30 to 46 um apart, 13,242 of them
+crosstalk cures of the layout tool's, which the flow now turns off. The
+placement stage inserts about 5,000 buffers for slew and load, and setup
+repair on the clock tree and the routes adds about 4,000, mostly on the
+activation and weight arms between the repeater registers and the tiles.
+Keeping the long nets to M6 and M7, or to M4 to M7, left the detailed route
+with shorts on M6, which over the tiles is their own strap layer (run record
+of the area and power recovery).
 
 Power
 -----
@@ -833,45 +855,53 @@ estimates.
      - Full load
      - Idle
    * - Standard cells
-     - 99.18 mW
-     - 12.71 mW
-   * - Eight tiles together (8.33 mW each at full load)
-     - 66.64 mW
+     - 94.40 mW
+     - 12.31 mW
+   * - Eight tiles together (8.16 mW each at full load)
+     - 65.33 mW
      - 0.09 mW
    * - Top's own cells
-     - 32.54 mW
-     - 12.62 mW
+     - 29.07 mW
+     - 12.22 mW
    * - Clock tree (buffers, inverters and clock gates)
-     - 15.03 mW
-     - 3.95 mW
+     - 14.98 mW
+     - 3.89 mW
    * - Registers
-     - 37.64 mW
-     - 8.18 mW
+     - 37.19 mW
+     - 7.91 mW
    * - Combinational logic
-     - 46.51 mW
-     - 0.59 mW
+     - 42.24 mW
+     - 0.50 mW
    * - SRAMs at 3 mW each (estimate)
      - 30.00 mW
      - 30.00 mW
    * - Total
-     - 129.18 mW
-     - 42.71 mW
+     - 124.40 mW
+     - 42.31 mW
    * - VDD current
-     - 184.5 mA
-     - 61.0 mA
+     - 177.7 mA
+     - 60.4 mA
 
-Idle standard-cell power is 12.8% of full-load power, against the limit of
-15%. In the idle window the root gates ``u_tile_cg0`` to ``u_tile_cg7`` hold
-every tile's clock, so each tile draws only its leakage (11 uW). Nearly all
-of the idle power is the top's own: its clock tree (3.92 mW) and the clock
-pins of its 7,303 registers (8.16 mW). At full load the unit draws about a
-third of the 375 mW for which the power grid is sized. Release 1.0 drew
-99.97 mW in its standard cells at full load and 12.64 mW idle (12.6%); the
-stream registers' branch adds about 0.6 mW of clock power, and the tile's
-tree with a skew limit takes about 0.1 mW off each tile.
+Idle standard-cell power is 13.0% of full-load power, against the
+limit of 15%. In the idle window the root gates ``u_tile_cg0`` to
+``u_tile_cg7`` hold every tile's clock, so each tile draws only its leakage.
+Nearly all of the idle power is the top's own: its clock tree and the clock
+pins of its 7,303 registers. At full load the unit draws about a third of
+the 375 mW for which the power grid is sized.
+
+Release 1.1 drew 99.18 mW in its standard cells at full load and 12.71 mW
+idle (12.8%). Release 1.2 takes 4.78 mW off the full load, mostly in the
+top's combinational logic (the repair buffers) and a little in each tile
+(the hold buffers). It does not reach the 92 mW target of release 1.2.
+More than half of the standard cells' power is drawn by the clock tree and
+the registers (52.2 of 94.4 mW). Giving slack to power in the clock-tree
+stage's repair (``repair_timing -recover_power``) or to area and power in
+every repair left the full load within 0.2 mW and broke the top's hold, so
+a further cut needs clock gates on the top's ungated registers or on more
+of the tiles' (pending list).
 
 The figures are from ``make power-reports`` in ``make signoff`` on a clean
-checkout of commit d61eadf, on that run's final layouts of both levels. It
+checkout of commit 225ab58, on that run's final layouts of both levels. It
 writes a report for each window (``full_load.txt`` and ``idle.txt``) and a
 summary (``summary.txt``) to ``build/power``. Each report splits the power
 by level, with every tile on its own, by group, into internal, switching and

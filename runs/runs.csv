@@ -43,3 +43,17 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 20:15,lra_unit,signoff,0.0827,0.000,0.0112,0,0,135112.0,56.6,make signoff on a clean clone of d61eadf (92 min): SIGNOFF PASS with --record (30 checks); every own check passes; flat hold +2.5 ps (stream outputs +11.4 ps); S3 +26.7 ps; idle power 12.8%; layout equal to scratch r8
 2026-12-25 19:58,lra_tile,release,0.0573,0.000,0.0136,0,0,6739.0,68.9,signoff run --release on the clean build of d61eadf: SIGNOFF PASS (29 checks)
 2026-12-25 20:43,lra_unit,release,0.0827,0.000,0.0112,0,0,135112.0,56.6,signoff run --release on the clean build of d61eadf: SIGNOFF PASS (31 checks)
+2026-12-25 21:42,lra_unit,place,0.0119,0.000,,,,135112.0,55.0,scratch v1 on the release 1.1 floorplan: crosstalk cures off; 5165 repair buffers (18407 before); ideal clock
+2026-12-25 21:44,lra_unit,place,0.0519,0.000,,,,135112.0,55.0,scratch v2: v1 with the 3333 nets over 100 um on M6 and M7; 5059 repair buffers; +12.3 ps at global route with an ideal clock
+2026-12-25 21:47,lra_unit,route,-0.0575,-6.052,-0.0621,19,506418,135112.0,,scratch run a: v2 through the flow; top registers 98 ps late after the tree; detailed route failed with 3.47 million M6 shorts in its first pass and extraction refused the layout
+2026-12-25 21:54,lra_unit,final,-0.0251,-0.025,0.0024,0,0,135112.0,,scratch run xa (4 threads): cures off; 8314 repair buffers; only miss core_rst_n to res_valid under the old 100 ps offsets
+2026-12-25 21:55,lra_unit,route,-0.0463,-3.170,-0.0335,,,135112.0,,scratch run xb (4 threads): cures off and long nets on M4 to M7; top registers 62 ps late; extraction refused the routed layout
+2026-12-25 22:02,lra_unit,final,0.0152,0.000,0.0084,0,0,135112.0,,scratch run b: xa with offsets from sign-off plus 30 ps and the delay count tuned on extracted wires; release 1.1 tile; 9475 repair buffers
+2026-12-25 22:06,lra_tile,final,0.0579,0.000,0.0151,0,0,6739.0,,scratch: scan chains by clock leaf and input hold budgets from the flat launch; 1483 hold buffers and 23938 placed cells (4059 and 26676)
+2026-12-25 22:11,lra_unit,final,0.0068,0.000,0.0088,0,0,135112.0,,scratch run d: run b on the new tile; 9018 repair buffers; flat hold +6.5 ps and S3 +28.2 ps; sign-off timing pre-check PASS (setup +45.3 and hold +10.7 ps)
+2026-12-25 22:19,lra_unit,final,0.0013,0.000,0.0106,0,0,135112.0,,scratch run e: tune over counts and last cells with aims 16 and 8 ps; S3 +1.3 ps at res_last
+2026-12-25 22:28,lra_unit,final,0.0066,0.000,0.0069,0,0,135112.0,,scratch run f: gate copies for the ports and S3 aim 12 ps; results' flat hold +22.8 ps and S3 +6.6 ps
+2026-12-25 22:32,lra_unit,final,0.0110,0.000,0.0110,0,0,135112.0,,scratch run g: aims 12 and 18 ps; results' flat hold +18.0 ps and S3 +17.0 ps; 8972 repair buffers; sign-off timing pre-check failed one slew item (324 ps against 320)
+2026-12-25 22:50,lra_unit,final,-0.0115,-0.014,-0.0376,0,0,135112.0,,scratch run r1: recover_power after setup repair on the tree stage of both levels; 94.22 mW full load; top hold broken; not taken
+2026-12-25 22:50,lra_unit,final,-0.0058,-0.006,-0.0338,0,0,135112.0,,scratch run r2: slack beyond the target for area and power in every repair; 94.40 mW full load; top hold broken; not taken
+2026-12-25 23:15,lra_unit,final,0.0110,0.000,0.0110,0,0,135112.0,,scratch run h: routed electrical repair with 5% in hand resized the one buffer over the slew limit; flat figures as run g

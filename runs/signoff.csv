@@ -1,31 +1,31 @@
 name,figure,value
-lra_tile,cell_area_um2,4615.66
+lra_tile,cell_area_um2,4413.35
 lra_tile,core_area_um2,6739.02
 lra_tile,die_area_um2,7121.02
 lra_tile,excepted_endpoints,0
 lra_tile,exceptions,4
-lra_tile,hold_slack_ns,0.01364
+lra_tile,hold_slack_ns,0.013753
 lra_tile,period_ns,1.111
-lra_tile,power_mw,6.36366
-lra_tile,setup_slack_ns,0.057268
+lra_tile,power_mw,6.18662
+lra_tile,setup_slack_ns,0.069353
 lra_tile,synth_cells,20699
 lra_tile,timed_endpoints,29342
-lra_tile,wire_length_um,111661
+lra_tile,wire_length_um,112030
 lra_unit,bench_lanes,32
 lra_unit,bench_products_per_cycle,256.578
 lra_unit,bench_workload_end_ns,129330
 lra_unit,bench_workload_start_ns,19409.4
-lra_unit,cell_area_um2,7059.87
+lra_unit,cell_area_um2,5685.92
 lra_unit,core_area_um2,135112
 lra_unit,die_area_um2,136950
 lra_unit,excepted_endpoints,192
 lra_unit,exceptions,13
-lra_unit,hold_slack_ns,0.01116
+lra_unit,hold_slack_ns,0.010682
 lra_unit,max_delays_ns,1.111
 lra_unit,period_ns,1.111
-lra_unit,power_mw,135.587
+lra_unit,power_mw,131.33
 lra_unit,products_per_lane_cycle,8.01806
-lra_unit,setup_slack_ns,0.082665
+lra_unit,setup_slack_ns,0.053263
 lra_unit,synth_cells,26220
 lra_unit,timed_endpoints,40088
-lra_unit,wire_length_um,1.19823e+06
+lra_unit,wire_length_um,1.1684e+06
