@@ -535,3 +535,17 @@ Figures that got worse, with their causes:
   stream registers are clocked later at FF than in release 1.1, for the
   outputs' hold (``u_drain.data[12]`` at 255.7 ps against a mean of
   211.0 ps in sign-off's clock check).
+
+Release runs on that build, each into a folder of its own (about 15 and
+53 min)::
+
+   signoff run signoff/lra_tile.toml --release -j 4   SIGNOFF PASS lra_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   signoff run signoff/lra_unit.toml --release -j 8   SIGNOFF PASS lra_unit: 31 passed; not applicable: frozen, antenna, rebuilt
+
+A first ``--release`` run of ``lra_unit`` was started from the wrong
+folder, on a scratch build whose top was an earlier layout (run d) with a
+GDS left from release 1.1; it failed there on drc, lvs, levels and record,
+and was run again on the release build.
+
+``make handoff`` in the same build (1 min 14 s at two threads): all twelve
+stand-alone SDC comparisons agree, the largest difference 0.001 ps.

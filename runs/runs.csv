@@ -57,3 +57,7 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 22:50,lra_unit,final,-0.0115,-0.014,-0.0376,0,0,135112.0,,scratch run r1: recover_power after setup repair on the tree stage of both levels; 94.22 mW full load; top hold broken; not taken
 2026-12-25 22:50,lra_unit,final,-0.0058,-0.006,-0.0338,0,0,135112.0,,scratch run r2: slack beyond the target for area and power in every repair; 94.40 mW full load; top hold broken; not taken
 2026-12-25 23:15,lra_unit,final,0.0110,0.000,0.0110,0,0,135112.0,,scratch run h: routed electrical repair with 5% in hand resized the one buffer over the slew limit; flat figures as run g
+2026-12-26 00:05,lra_unit,signoff,0.0533,0.000,0.0107,0,0,135112.0,55.6,make signoff on a clean clone of 225ab58 (88 min): SIGNOFF PASS with --record (30 checks); every own check passes; flat hold +8.2 ps (results +18.0 ps); S3 +17.0 ps; 94.40 mW full load and 13.0% idle; 230758 placed cells flat
+2026-12-25 23:50,lra_tile,signoff,0.0694,0.000,0.0138,0,0,6739.0,65.9,make signoff on a clean clone of 225ab58: SIGNOFF PASS with --record (28 checks); 1483 hold buffers and 23938 placed cells
+2026-12-26 00:32,lra_tile,release,0.0694,0.000,0.0138,0,0,6739.0,65.9,signoff run --release on the clean build of 225ab58: SIGNOFF PASS (29 checks)
+2026-12-26 02:06,lra_unit,release,0.0533,0.000,0.0107,0,0,135112.0,55.6,signoff run --release on the clean build of 225ab58: SIGNOFF PASS (31 checks)

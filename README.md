@@ -21,25 +21,32 @@ picture is drawn from the routed DEF by `flow/picture.tcl`.
 
 ## Status
 
-**Release 1.1** is the layout of commit d61eadf, from which every figure in
+**Release 1.2** is the layout of commit 225ab58, from which every figure in
 this file comes (record in
-[runs/2026-12-25-stream-outputs.rst](runs/2026-12-25-stream-outputs.rst)).
+[runs/2026-12-25-area-power.rst](runs/2026-12-25-area-power.rst)).
 One `make signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty
 build folder gives SIGNOFF PASS for `lra_tile` (28 checks) and for
 `lra_unit` (30 checks), and every one of the project's own checks
-passes, flat timing across the hierarchy included. The pending list
-([signoff/pending](signoff/pending)) is empty. The release runs
+passes, flat timing across the hierarchy included. The release runs
 (`signoff run --release` on that build) give SIGNOFF PASS for `lra_tile`
 (29 checks) and for `lra_unit` (31 checks).
 Sign-off is the installed command `signoff`; only its SIGNOFF PASS counts.
+One target of release 1.2 is not met and stands on the pending list
+([signoff/pending](signoff/pending)): standard-cell power at full load is
+94.40 mW against the 92 mW aimed at (Known limitations).
 
-Against release 1.0 (commit f169103, figures kept in
-[runs/2026-12-25-signoff-together.rst](runs/2026-12-25-signoff-together.rst)),
-the stream outputs leave their registers through one gate and one port
-buffer and the registers have a clock branch of their own, and the tile's
-tree is built with a 60 ps skew limit. Flat hold at the stream outputs went
-from −19.5 ps to +11.4 ps at FF, and design review S3 from +10.4 ps to
-+26.7 ps at SS. The hand-off views are built by `make handoff` (below), and
+Against release 1.1 (commit d61eadf, figures kept in
+[runs/2026-12-25-stream-outputs.rst](runs/2026-12-25-stream-outputs.rst)),
+the flat design has 230,758 placed cells instead of 262,012. The layout
+tool's own crosstalk cures, which no limit asks for, are turned off, which
+takes the top's repair buffers from 18,443 to 8,972. The tile's scan
+chains follow its clock leaves and its input hold budgets come from the
+top's flat launch, which takes its hold buffers from 4,059 to 1,483. The
+flow's constraints are sign-off's plus stated margins, so that its final
+report is clean, the route and finish scripts are shared by both levels,
+and the route stage sets the stream registers' delay cells on the
+extracted wires. Standard-cell power at full load went from 99.18 mW to
+94.40 mW. The hand-off views are built by `make handoff` (below), and
 the integration notes in [doc/integration.rst](doc/integration.rst) say how
 to take them into a chip.
 
@@ -48,12 +55,12 @@ reason from a report, a review or a failing test. None was made since.
 
 | Level | Die | Core | Utilization |
 | --- | --- | --- | --- |
-| `lra_tile` | 119.34 × 59.67 um, 7,121.0 um² | 117.18 × 57.51 um, 6,739.0 um² | 68.9% (cells over the core, routed) |
-| `lra_unit` | 638.82 × 214.38 um, 136,950.2 um² | 636.66 × 212.22 um, 135,112.0 um² | 56.6% (cells, SRAMs and tiles over the core, routed) |
+| `lra_tile` | 119.34 × 59.67 um, 7,121.0 um² | 117.18 × 57.51 um, 6,739.0 um² | 65.9% (cells over the core, routed) |
+| `lra_unit` | 638.82 × 214.38 um, 136,950.2 um² | 636.66 × 212.22 um, 135,112.0 um² | 55.6% (cells, SRAMs and tiles over the core, routed) |
 
 ## Targets and results
 
-Every figure is from `make signoff` on a clean checkout of commit d61eadf
+Every figure is from `make signoff` on a clean checkout of commit 225ab58
 (the whole sign-off of each level and the project's checks on the final
 netlists), unless the row names another run. SRAM timing, power and drop
 rest on the typical-only fakeram views and are estimates.
@@ -64,63 +71,73 @@ rest on the typical-only fakeram views and are estimates.
 | Lanes per tile | 16 to 32 | 32 | RTL |
 | Results bit-exact against the model | every beat | all 12 unit and 11 tile runs pass | `make test` |
 | Broadcast latency and same-entry updates (architecture) | 5 cycles to all eight tiles; no stall | assertions hold in every run | `make check-assertions` |
-| Setup at SS with 5% OCV, func | ≥ 0 | tile +57.3 ps, top +82.7 ps | whole sign-off of each level |
-| Setup at SS, shift | ≥ 0 | tile +3,716 ps, top +457.2 ps | whole sign-off of each level |
-| Hold at FF | ≥ 0 | tile +13.6 ps, top +11.2 ps | whole sign-off of each level |
-| Flat setup across the hierarchy, func and shift | ≥ 0 | +16.3 ps and +446.4 ps at SS | `make check-flat-timing` |
-| Flat hold across the hierarchy, func and shift | ≥ 0 | +2.5 ps and +2.5 ps at FF (`scan_out[5]`); stream outputs +11.4 ps | `make check-flat-timing`, `make stream-table` |
-| Clock insertion from core_clk, flat | ≤ 595 ps | 416.1 ps at SS | `make check-clock-flat` |
-| Clock skew, flat | ≤ 100 ps | 84.4 ps at SS | `make check-clock-flat` |
-| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | +26.7 ps and +61.1 ps at SS | `make check-clock-flat`, `make stream-table` |
-| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met; port registers within 35.3 ps of the mean | whole sign-off of `lra_unit` |
-| SLVT share | ≤ 25% | 0% of 262,012 cells | `make check-slvt-unit CHECK_STAGE=final` |
-| Idle standard-cell power against full load, TT | ≤ 15% | 12.8% (12.71 against 99.18 mW of standard cells) | `make check-idle-power`, `make power-reports` |
-| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 1.32% VDD and 1.27% VSS | whole sign-off of each level |
+| Setup at SS with 5% OCV, func | ≥ 0 | tile +69.4 ps, top +53.3 ps | whole sign-off of each level |
+| Setup at SS, shift | ≥ 0 | tile +3,718 ps, top +441.1 ps | whole sign-off of each level |
+| Hold at FF | ≥ 0 | tile +13.8 ps, top +10.7 ps | whole sign-off of each level |
+| Flat setup across the hierarchy, func and shift | ≥ 0 | +11.4 ps and +441.3 ps at SS | `make check-flat-timing` |
+| Flat hold across the hierarchy, func and shift | ≥ 0 | +8.2 ps and +11.0 ps at FF; results +18.0 ps, `res_valid` +8.2 ps | `make check-flat-timing`, `make stream-table` |
+| Clock insertion from core_clk, flat | ≤ 595 ps | 405.1 ps at SS | `make check-clock-flat` |
+| Clock skew, flat | ≤ 100 ps | 68.9 ps at SS | `make check-clock-flat` |
+| Result and fill_ready outputs, counted from the clock port (design review S3) | ≥ 0 | +17.0 ps and +59.5 ps at SS | `make check-clock-flat`, `make stream-table` |
+| Port budgets 500 / 555 ps and ring 4 ns, against the mean register arrival | ≥ 0 | met; port registers within 44.7 ps of the mean | whole sign-off of `lra_unit` |
+| SLVT share | ≤ 25% | 0% of 230,758 cells | `make check-slvt-unit CHECK_STAGE=final` |
+| Standard-cell power at TT, full load (release 1.2) | ≤ 92 mW | **94.40 mW, not met** (99.18 in release 1.1; pending) | `make power-reports` |
+| Idle standard-cell power against full load, TT | ≤ 15% | 13.0% (12.31 against 94.40 mW of standard cells) | `make check-idle-power`, `make power-reports` |
+| Static IR drop | tile ≤ 1%, top ≤ 2% | tile 0.25%, top 1.44% VDD and 1.25% VSS | whole sign-off of each level |
 | Router and DRC violations | 0 | 0 at both levels | whole sign-off of each level |
-| Power at TT, workload | none | tile 6.36 mW, top 135.6 mW with the tiles (sign-off); 129.18 mW full load and 42.71 mW idle with the SRAMs at 3 mW each (power reports) | whole sign-off, `make power-reports` |
-| Placed cells, flat | about 206,000 | 262,012 (8 × 26,676 + 48,604) | `make census-tile`, `make census-unit` |
-| Tile cells | about 24,000 | 20,699 synthesized, 26,676 placed | tile sign-off |
-| Top cells of its own | about 14,000 | 26,220 synthesized, 48,604 placed | top sign-off |
+| Power at TT, workload | none | tile 6.19 mW, top 131.3 mW with the tiles (sign-off); 124.40 mW full load and 42.31 mW idle with the SRAMs at 3 mW each (power reports) | whole sign-off, `make power-reports` |
+| Placed cells, flat (release 1.2) | ≤ 237,000 (about 206,000 planned) | 230,758 (8 × 23,938 + 39,254) | `make census-tile`, `make census-unit` |
+| Top repair buffers (release 1.2) | ≤ 10,000 | 8,972 (18,443 in release 1.1) | `make census-unit` |
+| Tile hold buffers (release 1.2) | ≤ 2,000 | 1,483 (4,059 in release 1.1) | `make census-tile` |
+| Tile cells | about 24,000 | 20,699 synthesized, 23,938 placed | tile sign-off |
+| Top cells of its own | about 14,000 | 26,220 synthesized, 39,254 placed | top sign-off |
 | Line and branch coverage | ≥ 90% | tile 100% and 100%, top 100% and 99.6% | sign-off coverage |
 | Mutants caught | ≥ 85% and 70% (control) | tile 100% and 95%, top 93.3% and 95% | sign-off mutants, default draw |
 | Scan shift through every chain | every chain | 4 tile chains, 9 top chains of 84 to 8,117 flops | `make check-scan-unit CHECK_STAGE=final` |
 | No control output unknown after reset | four-state | pass on RTL and final netlists | `make check-reset-*` |
 
-The flat design has 262,012 placed cells against the estimate of about
+The flat design has 230,758 placed cells against the estimate of about
 206,000. The tile holds 32 lanes, the most the requirements accept, in
-20,699 synthesized cells, and adds 4,059 hold buffers, mostly on the scan
-paths and the input registers. The top's own logic is larger than planned
-because of the 2,048-bit u store and the per-kind fill holding registers,
-and it carries 18,443 repair buffers on the nets that cross a tile row or an
-arm of the 637-um die (cell census in the physical design document).
-The top's worst setup path is the port-to-port path from `core_rst_n`
-through the handshake gate to `res_valid` (+82.7 ps, +105.2 ps in release
-1.0), which now carries the hold buffers that the flow puts on `core_rst_n`,
-and the stream registers sit up to 35.3 ps from the top's mean arrival at
-FF (8.2 ps before), within sign-off's 55.6 ps.
+20,699 synthesized cells, and adds 1,483 hold buffers, mostly on its inputs
+and on register-to-register paths through one inverter. The top's own
+logic is larger than planned because of the 2,048-bit u store and the
+per-kind fill holding registers, and it carries 8,972 repair buffers on the
+nets that cross a tile row or an arm of the 637-um die, about 100 um apart
+on the longest buses (cell census in the physical design document). The
+flow's own final report of each level is clean: tile setup +57.9 ps and
+hold +15.1 ps, top setup +11.0 ps and hold +11.0 ps.
 
 ## Known limitations
 
-- Flat timing holds the stream outputs against the mean arrival over every
-  register of the unit, while sign-off counts the top's ports from the
-  top's own registers. The flow holds the outputs 25 ps longer and times
-  the inputs 100 ps later for setup to cover the difference. Those input
-  offsets are pessimistic now, so the flow's own final report shows setup
-  misses of up to 15.5 ps on `res_ready` and `fill_kind` paths and a hold
-  miss of 3.5 ps on `core_rst_n` to `res_valid`, which flat timing finds
-  at +57.5, +64.5 and +18.9 ps and sign-off does not report.
-- The stream registers' branch has fixed points and three delay cells, set
-  from flat timing of the routed layout. The placement estimate of the
-  clock-tree stage puts the branch about 30 ps late at SS, so a change of
-  the floorplan or of the tile's clock tree needs a routed run and the
-  stream table to set them again.
-- Flat hold at the stream outputs stays below the 15 ps that release 1.1
-  aimed at (`res_valid` +11.4 ps, the results +14.0 ps), and flat hold at
-  `scan_out[5]` in func mode is +2.5 ps. Design review S3 keeps +26.7 ps.
+- Standard-cell power at full load is 94.40 mW, over the 92 mW that release
+  1.2 aimed at. More than half of it is drawn by the clock tree and the
+  registers (52.2 of 94.4 mW). Power recovery by sizing left it within
+  0.2 mW and broke the top's hold, so a further cut needs clock gates on
+  the top's 7,303 ungated registers or on more of the tiles' registers, a
+  synthesis or RTL change that this release does not make (pending list).
+- The top's static drop on VDD rose from 1.32% to 1.44% (limit 2%). Its
+  worst point moved from the scale SRAM to a clock buffer in the column,
+  and the cause was not analysed further.
+- Flat hold at `res_valid` is +8.2 ps, below the 15 ps aimed at. Its worst
+  path is the port-to-port path from `core_rst_n` through the handshake
+  gate, which the stream branch does not move. The results hold by
+  +18.0 ps.
+- The route stage's aims for the stream outputs (12 ps of hold and 18 ps
+  of S3 by the flow's constraints) come from the first routed layouts of
+  release 1.2, where flat hold read about 5 ps over the flow's figure and
+  S3 lost 7 to 8 ps after the count was set. A different floorplan may
+  need them set again.
+- The flow's margins stand for a flat reference 26 to 30 ps after the top's
+  mean at SS and 19 to 25 ps at FF. At the reset synchronizers the flow
+  times `core_rst_n` hold 25 ps more optimistically than sign-off
+  (integration notes).
+- The tile's input hold budgets come from the release 1.1 top. A top that
+  launches earlier at the tile pins must add its own hold delay.
+- Keeping the long nets to M6 and M7, or M4 to M7, failed in detailed
+  routing (run record), so the router chooses the layers.
 - The top's mutant draws leave survivors that no run at the ports can see;
   they are listed with their reasons in the test plan.
 - `lra_unit` does not support tiles built with fewer than 32 lanes.
-- The route and finish scripts of the two levels repeat each other.
 - The SRAMs are fakeram macros with typical-only views and no layout.
 
 ## Build and test
