@@ -1,6 +1,7 @@
 module lra_job_ctrl (
   input core_clk,
   input rst_n,
+  input test_mode,
   input copy_req,
   input shadow_single,
   input shadow_adapter,
@@ -66,7 +67,16 @@ module lra_job_ctrl (
   // job registers
   // The shadows hold still from the raised request until a ring_clk period
   // after it falls, so they are copied without a synchronizer.
-  always @(posedge core_clk) begin
+  wire cfg_clk;
+
+  lra_clock_gate u_cfg_gate (
+    .clk(core_clk),
+    .enable(take || !rst_n),
+    .test_enable(test_mode),
+    .gclk(cfg_clk)
+  );
+
+  always @(posedge cfg_clk) begin
     if (!rst_n) begin
       cfg_single <= 1'b0;
       cfg_adapter <= 1'b0;

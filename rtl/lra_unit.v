@@ -75,6 +75,7 @@ module lra_unit (
   lra_job_ctrl u_job (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .copy_req(copy_req),
     .shadow_single(shadow_single),
     .shadow_adapter(shadow_adapter),
@@ -101,6 +102,7 @@ module lra_unit (
     .clk(core_clk),
     .rst_n(rst_n),
     .core_rst_n(core_rst_n),
+    .test_mode(test_mode),
     .job_start(job_start),
     .job_active(job_active),
     .cfg_single(cfg_single),
@@ -205,6 +207,7 @@ module lra_unit (
   lra_unit_weights u_weights (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .job_start(job_start),
     .beat(beat),
     .load_weights(load[0]),
@@ -305,6 +308,7 @@ module lra_unit (
   lra_unit_acts u_acts (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .job_start(job_start),
     .cfg_single(cfg_single),
     .beat(beat),
@@ -409,6 +413,7 @@ module lra_unit (
   lra_unit_adapter u_adapter (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .job_start(job_start),
     .cfg_single(cfg_single),
     .cfg_adapter(cfg_adapter),
@@ -508,6 +513,40 @@ module lra_unit (
     .rdata(result_rdata)
   );
 
+  // root clock gates
+  // Each tile's clock and the spine repeaters' data clock run while a job is
+  // active, and from reset until four cycles after its release, so that a
+  // gated tile still sees its reset.
+  reg [2:0] reset_stretch;
+  wire tile_clock_enable;
+  wire [7:0] tile_clock;
+  wire west_clock;
+  wire east_clock;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_stretch <= 3'd4;
+    end else if (reset_stretch != 3'd0) begin
+      reset_stretch <= reset_stretch - 3'd1;
+    end
+  end
+
+  assign tile_clock_enable = job_active || !rst_n || reset_stretch != 3'd0;
+
+  lra_clock_gate u_job_cg_west (
+    .clk(core_clk),
+    .enable(tile_clock_enable),
+    .test_enable(test_mode),
+    .gclk(west_clock)
+  );
+
+  lra_clock_gate u_job_cg_east (
+    .clk(core_clk),
+    .enable(tile_clock_enable),
+    .test_enable(test_mode),
+    .gclk(east_clock)
+  );
+
   // spine repeaters
   // The west arm feeds tiles 0, 1, 4 and 5, the east arm tiles 2, 3, 6 and 7.
   // The adapter bus has no repeaters, because its credits tolerate any
@@ -537,6 +576,7 @@ module lra_unit (
 
   lra_unit_bcast u_bcast_west (
     .clk(core_clk),
+    .data_clk(west_clock),
     .rst_n(rst_n),
     .act_valid(act_valid),
     .act_enable({act_enable[5:4], act_enable[1:0]}),
@@ -564,6 +604,7 @@ module lra_unit (
 
   lra_unit_bcast u_bcast_east (
     .clk(core_clk),
+    .data_clk(east_clock),
     .rst_n(rst_n),
     .act_valid(act_valid),
     .act_enable({act_enable[7:6], act_enable[3:2]}),
@@ -588,23 +629,6 @@ module lra_unit (
     .weight_data_q(east_weight_data),
     .weight_scale_q(east_weight_scale)
   );
-
-  // root clock gates
-  // Each tile's clock runs while a job is active, and from reset until four
-  // cycles after its release, so that a gated tile still sees its reset.
-  reg [2:0] reset_stretch;
-  wire tile_clock_enable;
-  wire [7:0] tile_clock;
-
-  always @(posedge core_clk) begin
-    if (!rst_n) begin
-      reset_stretch <= 3'd4;
-    end else if (reset_stretch != 3'd0) begin
-      reset_stretch <= reset_stretch - 3'd1;
-    end
-  end
-
-  assign tile_clock_enable = job_active || !rst_n || reset_stretch != 3'd0;
 
   // tiles
   // Core chain k enters tile k and runs through its four chains in turn. The

@@ -1,6 +1,7 @@
 module lra_unit_acts (
   input clk,
   input rst_n,
+  input test_mode,
   input job_start,
   input cfg_single,
   input [255:0] beat,
@@ -70,6 +71,7 @@ module lra_unit_acts (
   ) u_act_hold (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(load_activations),
     .beat(beat),
     .written(act_writing),
@@ -84,6 +86,7 @@ module lra_unit_acts (
   ) u_scale_hold (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(load_scales),
     .beat(beat),
     .written(scale_writing),
@@ -274,17 +277,60 @@ module lra_unit_acts (
   assign ax_rdata = ax_bank_delay[1] ? act_rdata1 : act_rdata0;
   assign batch_scale = token_delay2 == 3'd0 ? scale_rdata[7:0] : block_scales[8 * token_delay2 +: 8];
 
+  // read data registers
+  wire block_scales_clk;
+  wire token_scales_clk;
+  wire ax_word_clk;
+  wire ax_scale_word_clk;
+
+  lra_clock_gate u_block_scales_gate (
+    .clk(clk),
+    .enable(scale_valid[1] || !rst_n),
+    .test_enable(test_mode),
+    .gclk(block_scales_clk)
+  );
+
+  lra_clock_gate u_token_scales_gate (
+    .clk(clk),
+    .enable(load_valid[1] || !rst_n),
+    .test_enable(test_mode),
+    .gclk(token_scales_clk)
+  );
+
+  lra_clock_gate u_ax_word_gate (
+    .clk(clk),
+    .enable(ax_valid[1] || !rst_n),
+    .test_enable(test_mode),
+    .gclk(ax_word_clk)
+  );
+
+  lra_clock_gate u_ax_scale_word_gate (
+    .clk(clk),
+    .enable(ax_scale_valid[1] || !rst_n),
+    .test_enable(test_mode),
+    .gclk(ax_scale_word_clk)
+  );
+
   // the block's scales arrive with its token 0 and serve the seven after it
-  always @(posedge clk) begin
+  always @(posedge block_scales_clk) begin
     if (scale_valid[1]) begin
       block_scales <= scale_rdata;
     end
+  end
+
+  always @(posedge token_scales_clk) begin
     if (load_valid[1]) begin
       token_scales[load_block_delay2] <= scale_rdata[7:0];
     end
+  end
+
+  always @(posedge ax_word_clk) begin
     if (ax_valid[1]) begin
       ax_word <= ax_rdata[64 * chunk_delay[3:2] +: 64];
     end
+  end
+
+  always @(posedge ax_scale_word_clk) begin
     if (ax_scale_valid[1]) begin
       ax_scale_word <= scale_rdata;
     end
@@ -307,7 +353,16 @@ module lra_unit_acts (
     end
   end
 
-  always @(posedge clk) begin
+  wire bus_clk;
+
+  lra_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(bcast_valid[1] || !rst_n),
+    .test_enable(test_mode),
+    .gclk(bus_clk)
+  );
+
+  always @(posedge bus_clk) begin
     if (bcast_valid[1]) begin
       bus_data <= bcast_rdata;
       bus_scale <= cfg_single ? token_scales[block_delay2] : batch_scale;

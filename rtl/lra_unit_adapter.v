@@ -1,6 +1,7 @@
 module lra_unit_adapter (
   input clk,
   input rst_n,
+  input test_mode,
   input job_start,
   input cfg_single,
   input cfg_adapter,
@@ -79,6 +80,7 @@ module lra_unit_adapter (
   ) u_word_hold (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(load_words),
     .beat(beat),
     .written(queue_writing),
@@ -345,21 +347,45 @@ module lra_unit_adapter (
 
   // u store
   // Pair i * 8 + t holds {u[2i + 1][t], u[2i][t]} as tile i returns it.
-  reg [31:0] u_pairs [0:63];
+  // Each tile's eight pairs share a clock gate, so every pair keeps its own
+  // select on the tile's return count.
+  wire [31:0] u_pairs [0:63];
   reg [3:0] returned [0:7];
   reg [7:0] returned_all;
   wire [3:0] return_beats;
   integer index;
+  genvar slice;
 
   assign return_beats = cfg_single ? 4'd1 : 4'd8;
 
-  always @(posedge clk) begin
-    for (index = 0; index < 8; index = index + 1) begin
-      if (ax_valid[index]) begin
-        u_pairs[index * 8 + {29'd0, returned[index][2:0]}] <= ax_data[32 * index +: 32];
+  generate
+    for (slice = 0; slice < 8; slice = slice + 1) begin : u_slices
+      wire slice_clk;
+      reg [31:0] pairs [0:7];
+
+      lra_clock_gate u_gate (
+        .clk(clk),
+        .enable(ax_valid[slice] || !rst_n),
+        .test_enable(test_mode),
+        .gclk(slice_clk)
+      );
+
+      always @(posedge slice_clk) begin
+        if (ax_valid[slice]) begin
+          pairs[returned[slice][2:0]] <= ax_data[32 * slice +: 32];
+        end
       end
+
+      assign u_pairs[slice * 8 + 0] = pairs[0];
+      assign u_pairs[slice * 8 + 1] = pairs[1];
+      assign u_pairs[slice * 8 + 2] = pairs[2];
+      assign u_pairs[slice * 8 + 3] = pairs[3];
+      assign u_pairs[slice * 8 + 4] = pairs[4];
+      assign u_pairs[slice * 8 + 5] = pairs[5];
+      assign u_pairs[slice * 8 + 6] = pairs[6];
+      assign u_pairs[slice * 8 + 7] = pairs[7];
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     for (index = 0; index < 8; index = index + 1) begin
@@ -439,11 +465,36 @@ module lra_unit_adapter (
   assign u_token = cfg_single ? 3'd0 : u_delay2[4:2];
   assign u_quad = u_delay2[1:0];
 
-  always @(posedge clk) begin
-    if (op_delay2 == OP_LOAD_A || op_delay2 == OP_LOAD_B) begin
+  wire queue_word_load;
+  wire u_word_load;
+  wire queue_word_clk;
+  wire u_word_clk;
+
+  assign queue_word_load = op_delay2 == OP_LOAD_A || op_delay2 == OP_LOAD_B;
+  assign u_word_load = op_delay2 == OP_U;
+
+  lra_clock_gate u_queue_word_gate (
+    .clk(clk),
+    .enable(queue_word_load || !rst_n),
+    .test_enable(test_mode),
+    .gclk(queue_word_clk)
+  );
+
+  lra_clock_gate u_u_word_gate (
+    .clk(clk),
+    .enable(u_word_load || !rst_n),
+    .test_enable(test_mode),
+    .gclk(u_word_clk)
+  );
+
+  always @(posedge queue_word_clk) begin
+    if (queue_word_load) begin
       queue_word <= read_bank_delay[1] ? queue_rdata1 : queue_rdata0;
     end
-    if (op_delay2 == OP_U) begin
+  end
+
+  always @(posedge u_word_clk) begin
+    if (u_word_load) begin
       u_word <= {u_pairs[{u_quad, 1'b1, u_token}], u_pairs[{u_quad, 1'b0, u_token}]};
     end
   end

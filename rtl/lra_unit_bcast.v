@@ -1,5 +1,6 @@
 module lra_unit_bcast (
   input clk,
+  input data_clk,
   input rst_n,
   input act_valid,
   input [3:0] act_enable,
@@ -46,8 +47,9 @@ module lra_unit_bcast (
   end
 
   // The sources change only with a valid beat, so the data registers load
-  // on every edge and need no enable.
-  always @(posedge clk) begin
+  // on every edge of the job's clock and need no enable. Between jobs they
+  // hold the last beat, which their sources hold too.
+  always @(posedge data_clk) begin
     act_data_q <= act_data;
     act_scale_q <= act_scale;
     weight_data_q <= weight_data;

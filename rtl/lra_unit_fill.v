@@ -2,6 +2,7 @@ module lra_unit_fill (
   input clk,
   input rst_n,
   input core_rst_n,
+  input test_mode,
   input job_start,
   input job_active,
   input cfg_single,
@@ -82,7 +83,24 @@ module lra_unit_fill (
     end
   end
 
-  always @(posedge clk) begin
+  wire first_clk;
+  wire second_clk;
+
+  lra_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_from_second || first_from_input || !rst_n),
+    .test_enable(test_mode),
+    .gclk(first_clk)
+  );
+
+  lra_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second_from_input || !rst_n),
+    .test_enable(test_mode),
+    .gclk(second_clk)
+  );
+
+  always @(posedge first_clk) begin
     if (first_from_second) begin
       first_kind <= second_kind;
       first_data <= second_data;
@@ -90,6 +108,9 @@ module lra_unit_fill (
       first_kind <= fill_kind;
       first_data <= fill_data;
     end
+  end
+
+  always @(posedge second_clk) begin
     if (second_from_input) begin
       second_kind <= fill_kind;
       second_data <= fill_data;

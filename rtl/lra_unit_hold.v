@@ -5,6 +5,7 @@ module lra_unit_hold #(
 ) (
   input clk,
   input rst_n,
+  input test_mode,
   input load,
   input [255:0] beat,
   input written,
@@ -39,7 +40,16 @@ module lra_unit_hold #(
     end
   end
 
-  always @(posedge clk) begin
+  wire data_clk;
+
+  lra_clock_gate u_data_gate (
+    .clk(clk),
+    .enable((empty && (load || waiting)) || written || !rst_n),
+    .test_enable(test_mode),
+    .gclk(data_clk)
+  );
+
+  always @(posedge data_clk) begin
     if (empty && (load || waiting)) begin
       data <= next_beat;
     end else if (written) begin
@@ -54,6 +64,10 @@ module lra_unit_hold #(
       reg [255:0] spare_second;
       wire move;
       wire push;
+      wire first_load;
+      wire second_load;
+      wire first_clk;
+      wire second_clk;
 
       assign accept = empty || spare_count < SPARES;
       assign waiting = spare_count != 2'd0;
@@ -69,12 +83,32 @@ module lra_unit_hold #(
         end
       end
 
-      always @(posedge clk) begin
+      assign first_load = (move && spare_count == 2'd2) || (push && (spare_count == 2'd0 || (move && spare_count == 2'd1)));
+      assign second_load = push && ((spare_count == 2'd1 && !move) || (spare_count == 2'd2 && move));
+
+      lra_clock_gate u_first_gate (
+        .clk(clk),
+        .enable(first_load || !rst_n),
+        .test_enable(test_mode),
+        .gclk(first_clk)
+      );
+
+      lra_clock_gate u_second_gate (
+        .clk(clk),
+        .enable(second_load || !rst_n),
+        .test_enable(test_mode),
+        .gclk(second_clk)
+      );
+
+      always @(posedge first_clk) begin
         if (move && spare_count == 2'd2) begin
           spare_first <= spare_second;
         end else if (push && (spare_count == 2'd0 || (move && spare_count == 2'd1))) begin
           spare_first <= beat;
         end
+      end
+
+      always @(posedge second_clk) begin
         if (push && ((spare_count == 2'd1 && !move) || (spare_count == 2'd2 && move))) begin
           spare_second <= beat;
         end

@@ -1,6 +1,7 @@
 module lra_unit_weights (
   input clk,
   input rst_n,
+  input test_mode,
   input job_start,
   input [255:0] beat,
   input load_weights,
@@ -43,6 +44,7 @@ module lra_unit_weights (
   ) u_weight_hold (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(load_weights),
     .beat(beat),
     .written(weight_writing),
@@ -58,6 +60,7 @@ module lra_unit_weights (
   ) u_scale_hold (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .load(load_scales),
     .beat(beat),
     .written(scale_writing),
@@ -201,7 +204,16 @@ module lra_unit_weights (
   assign scale_rdata = read_bank_delay[1] ? scale_rdata1 : scale_rdata0;
   assign scale_current = byte_select == 2'd0 ? scale_rdata : scale_word;
 
-  always @(posedge clk) begin
+  wire bus_clk;
+
+  lra_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(read_valid[1] || !rst_n),
+    .test_enable(test_mode),
+    .gclk(bus_clk)
+  );
+
+  always @(posedge bus_clk) begin
     if (read_valid[1]) begin
       bus_data <= weight_rdata;
       bus_scale <= scale_current[8 * byte_select +: 8];
