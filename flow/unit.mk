@@ -121,7 +121,7 @@ UNIT_LATE_KIT := $(UNIT_KIT) $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_S
 
 # clock tree with the root gates and SRAM clock pins, then setup and hold repair
 $(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb $(TILE_VIEWS)/lra_tile_FF.lib $(TILE_VIEWS)/lra_tile_TT.lib
-	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl)
+	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl flow/sram_clocks.tcl)
 
 $(UNIT)/cts.odb: $(UNIT)/cts.sum
 	$(UNIT_ENV) $(call layout,flow/unit_cts.tcl,$(UNIT)/cts.log)

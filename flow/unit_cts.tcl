@@ -1,6 +1,7 @@
 source flow/unit_settings.tcl
 source flow/hook.tcl
 source flow/unit_stream.tcl
+source flow/sram_clocks.tcl
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 
@@ -27,8 +28,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # root clock gates
-# The eight tile gates stand in a row just above the core_clk pin, west arm
-# gates to the west, so that every tile branch leaves the root at once.
+# The eight tile gates and the two spine arms' job gates stand in a row just
+# above the core_clk pin, west arm gates to the west, so that every gated
+# branch leaves the root at once.
 set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set clock_box [$clock_pin getBBox]
 set root_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
@@ -36,10 +38,14 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_y [expr {[[$block getCoreArea] yMin] + $root_gate_rows * $row_height}]
 set index 0
 set root_gates {}
-foreach tile $root_gate_order {
-  set gate [$block findInst u_tile_cg${tile}.u_icg]
+set middle [expr {([llength $root_gate_order] - 1) / 2.0}]
+foreach name $root_gate_order {
+  set gate [$block findInst $name.u_icg]
+  if {$gate eq "NULL"} {
+    error "no root clock gate $name"
+  }
   set width [[$gate getMaster] getWidth]
-  set offset [expr {round(($index - 3.5) * [ord::microns_to_dbu $root_gate_pitch])}]
+  set offset [expr {round(($index - $middle) * [ord::microns_to_dbu $root_gate_pitch])}]
   $gate setLocation [expr {$root_x + $offset - $width / 2}] $gate_y
   lappend root_gates $gate
   incr index
@@ -124,6 +130,7 @@ foreach {pin net_name} $sram_pins {
   puts [format "sram clock: %s behind %s on %s, nearest register %.1f um away" [[$pin getInst] getName] \
     [get_full_name $buffer] [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
+check_sram_clocks $block
 detailed_placement
 
 # port budgets now count from the mean register arrival

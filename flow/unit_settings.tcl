@@ -97,10 +97,10 @@ set stream_port_buffer BUFx6f_ASAP7_75t_L
 set stream_gates {INV INVx4_ASAP7_75t_L NOR2 NOR2x2_ASAP7_75t_L}
 set stream_register_distance 10
 
-# tile gates four rows above the core_clk pin, in the west-to-east order of their tiles
+# root gates four rows above the core_clk pin, in the west-to-east order of their branches
 set root_gate_rows 4
 set root_gate_pitch 2.16
-set root_gate_order {0 4 1 5 2 6 3 7}
+set root_gate_order {u_job_cg_west u_tile_cg0 u_tile_cg4 u_tile_cg1 u_tile_cg5 u_tile_cg2 u_tile_cg6 u_tile_cg3 u_tile_cg7 u_job_cg_east}
 
 
 # Margins in ps. Hold into the SRAM pins needs about 50 ps at FF, which the
