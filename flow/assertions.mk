@@ -10,6 +10,6 @@ check-assertions-tile:
 	  -work $(CHECKS)/assertions_tile -simulator $(CHECK_SIMULATOR) -threads $(THREADS)
 
 check-assertions-unit:
-	scripts/bench_assertions -design design.json -props tb/lra_unit_props.sv tb/lra_tile_props.sv \
+	scripts/bench_assertions -design design.json -props tb/lra_unit_props.sv tb/lra_tile_props.sv tests/props/lra_unit_gate_props.sv \
 	  -cells $(CELL_MODELS) -macros rtl/macros \
 	  -work $(CHECKS)/assertions_unit -simulator $(CHECK_SIMULATOR) -threads $(THREADS)

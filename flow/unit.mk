@@ -79,6 +79,15 @@ $(UNIT)/reports/place_summary.txt: $(UNIT)/report.sum
 UNIT_FLOORPLAN_TARGETS := MACRO_COUNTS="lra_tile 8 fakeram* 10" MACRO_PINS_FACE="lra_tile spine fakeram* column" \
   CHANNEL_CELL=lra_tile CHANNEL_LIMIT=10 ROUTING_LIMIT=M7 SUPPLY_LAYERS="M1 M2 M5 M6 M7 M8 M9"
 
+# The clock-tree stage's stop for an SRAM clock behind a gate, shown on its
+# database with one SRAM moved behind the weight-scale holding gate. The
+# database is read, never rebuilt, from here.
+.PHONY: check-sram-clock-fault
+check-sram-clock-fault:
+	mkdir -p $(CHECKS)
+	$(UNIT_ENV) $(call layout,tests/faults/sram_behind_gate.tcl,$(CHECKS)/sram_behind_gate.log)
+	@grep '^sram clock: all\|^sram behind gate' $(CHECKS)/sram_behind_gate.log
+
 check-floorplan-unit: $(UNIT)/place.odb
 	DEF=$(UNIT)/place.def SETTINGS=flow/unit_settings.tcl MACRO_LEFS="$(UNIT_MACRO_LEFS)" $(UNIT_FLOORPLAN_TARGETS) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

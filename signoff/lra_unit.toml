@@ -121,6 +121,27 @@ patch = "tests/faults/broadcast_extra_stage.patch"
 command = "make check-assertions-unit"
 says = "activation broadcast: the word read from the activation bank is not in the operand registers of all eight tiles 4 cycles after its read address"
 
+# Clock gating of the top's registers (design review R13 to R15)
+[[fault]]
+patch = "tests/faults/sequencer_busy_gate.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/credit_busy_gate.patch"
+fails = "bench:run/test=small,case=small"
+
+[[fault]]
+patch = "tests/faults/u_store_slice_no_select.patch"
+fails = "bench:run/test=workload,case=workload"
+
+# The stretched reset on a local gate changes no port, since the next job's
+# start reloads every register that it disturbs, so the bound assertions
+# catch it.
+[[fault]]
+patch = "tests/faults/local_gate_stretch.patch"
+command = "make check-assertions-unit"
+says = "clock gates: the sequencer started groups without a job start"
+
 [power]
 workload = "test=workload,case=workload"
 # Feed points every 50 um along each M9 strap stand for the bumps, whose
