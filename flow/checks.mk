@@ -135,3 +135,14 @@ $(POWER)/summary.txt: $(POWER)/reports.sum
 	scripts/power_report $(FLAT_UNIT) -sdc sdc/lra_unit_func.sdc -activity $(ACTIVITY) \
 	  $(addprefix -def ,$(POWER_DEFS)) $(addprefix -sram_lef ,$(UNIT_SRAM_LEFS)) -sram_mw $(SRAM_POWER_MW) \
 	  -limit $(IDLE_LIMIT) -work $(POWER) -timer $(CHECK_TIMER)
+
+# Register groups of the top: the share of full-load cycles in which each
+# group loads, from the RTL workload run over the power windows, and its
+# register and clock-tree power in both windows.
+GROUPS := $(BUILD)/register_groups
+
+.PHONY: register-groups
+register-groups: $(ACTIVITY_FILES)
+	scripts/register_groups/register_groups -build $(BUILD) -output $(GROUPS)/groups.txt -work $(GROUPS) \
+	  $(addprefix -macro_lib ,$(UNIT_SRAM_LIBS)) -sdc sdc/lra_unit_func.sdc \
+	  -simulator $(CHECK_ACTIVITY) -timer $(CHECK_TIMER)
