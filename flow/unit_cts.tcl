@@ -28,9 +28,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # root clock gates
-# The eight tile gates and the two spine arms' job gates stand in a row just
-# above the core_clk pin, west arm gates to the west, so that every gated
-# branch leaves the root at once.
+# The eight tile gates stand in a row just above the core_clk pin, west arm
+# gates to the west, so that every tile branch leaves the root at once.
 set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set clock_box [$clock_pin getBBox]
 set root_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
@@ -38,14 +37,10 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_y [expr {[[$block getCoreArea] yMin] + $root_gate_rows * $row_height}]
 set index 0
 set root_gates {}
-set middle [expr {([llength $root_gate_order] - 1) / 2.0}]
-foreach name $root_gate_order {
-  set gate [$block findInst $name.u_icg]
-  if {$gate eq "NULL"} {
-    error "no root clock gate $name"
-  }
+foreach tile $root_gate_order {
+  set gate [$block findInst u_tile_cg${tile}.u_icg]
   set width [[$gate getMaster] getWidth]
-  set offset [expr {round(($index - $middle) * [ord::microns_to_dbu $root_gate_pitch])}]
+  set offset [expr {round(($index - 3.5) * [ord::microns_to_dbu $root_gate_pitch])}]
   $gate setLocation [expr {$root_x + $offset - $width / 2}] $gate_y
   lappend root_gates $gate
   incr index
@@ -71,7 +66,68 @@ foreach inst [$block getInsts] {
   }
 }
 
-# tree
+# tile branches
+# A tree of the whole design gives the tiles their branches, and the top's
+# registers then leave it: the builder balances them to the tiles' latest
+# registers by their views, about 50 ps later than the trunk balance below
+# wants them. What is left of that tree leaves the port under names of its
+# own while the top's tree is built, and joins it again after.
+set root_net [[$block findBTerm core_clk] getNet]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend cells $inst {*}[tree_cells [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $cells
+}
+
+set top_sinks {}
+foreach cell [concat [list ""] [tree_cells $root_net]] {
+  set net [expr {$cell eq "" ? $root_net : [[$cell getFirstOutput] getNet]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] \
+      && ![string match u_tile_cg* [$inst getName]]} {
+      lappend top_sinks $iterm
+    }
+  }
+}
+foreach iterm $top_sinks {
+  unset_dont_touch [[$iterm getInst] getName]
+  $iterm disconnect
+}
+for {set removed 1} {$removed > 0} {} {
+  set removed 0
+  foreach cell [tree_cells $root_net] {
+    set output [[$cell getFirstOutput] getNet]
+    if {[llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 0} {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+}
+set tile_root ""
+foreach cell [tree_cells $root_net] {
+  if {[[$cell findITerm A] getNet] eq $root_net} {
+    set tile_root $cell
+  }
+  $cell rename tile_[$cell getName]
+  [[$cell getFirstOutput] getNet] rename tile_[[[$cell getFirstOutput] getNet] getName]
+}
+[$tile_root findITerm A] disconnect
+foreach iterm $top_sinks {
+  $iterm connect $root_net
+}
+
+# top's tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
@@ -131,6 +187,12 @@ foreach {pin net_name} $sram_pins {
     [get_full_name $buffer] [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 check_sram_clocks $block
+
+# tiles' tree back on the port
+[$tile_root findITerm A] connect $root_net
+foreach gate $root_gates {
+  set_dont_touch [$gate getName]
+}
 detailed_placement
 
 # port budgets now count from the mean register arrival
@@ -163,7 +225,9 @@ proc top_mean {} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# the loads of the trunk that lead to the top's registers and to no tile gate
+# The loads of the trunk that lead to the top's registers and to no tile
+# gate. The delay cells go below the top's root buffer, whose net the stream
+# branch leaves from.
 proc top_branches {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -176,7 +240,7 @@ proc top_branches {net} {
     }
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set output [[$inst getFirstOutput] getNet]
-      if {[reaches_tile_gate $output]} {
+      if {[$inst getName] eq "clkbuf_0_[$::root_net getName]" || [reaches_tile_gate $output]} {
         dict for {branch loads} [top_branches $output] {
           dict lappend found $branch {*}$loads
         }
@@ -217,7 +281,6 @@ proc delay_loads {iterms name} {
 
 # The targets stay those of the tree as built, since each delay cell takes
 # about 20 ps, more than the tolerance, and would otherwise raise them.
-set root_net [[$block findBTerm core_clk] getNet]
 set latest [tcl::mathfunc::max {*}[lmap pin [tile_pins] {arrival $pin}]]
 set target [expr {$latest + $tile_insertion - $top_lead}]
 for {set round 0} {$round < $trunk_balance_rounds} {incr round} {

@@ -64,11 +64,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # Trunk balance after the tree, in ps at SS: the tile's mean insertion from
 # its clock pin, as the flat clock check of the routed top reads it, and how
 # far the top's registers stay ahead of the tiles' registers for the stream
-# outputs' budget from the clock port.
+# outputs' budget from the clock port. The top's own tree comes out about
+# 100 ps early and reaches the target in a few rounds of delay cells.
 set tile_insertion 150
-set top_lead 40
-set trunk_tolerance 15
-set trunk_balance_rounds 4
+set top_lead 55
+set trunk_tolerance 10
+set trunk_balance_rounds 8
 set trunk_delay_cell BUFx4_ASAP7_75t_L
 
 # The stream output registers hang on a branch of their own, whose stages
@@ -97,10 +98,10 @@ set stream_port_buffer BUFx6f_ASAP7_75t_L
 set stream_gates {INV INVx4_ASAP7_75t_L NOR2 NOR2x2_ASAP7_75t_L}
 set stream_register_distance 10
 
-# root gates four rows above the core_clk pin, in the west-to-east order of their branches
+# tile gates four rows above the core_clk pin, in the west-to-east order of their tiles
 set root_gate_rows 4
 set root_gate_pitch 2.16
-set root_gate_order {u_job_cg_west u_tile_cg0 u_tile_cg4 u_tile_cg1 u_tile_cg5 u_tile_cg2 u_tile_cg6 u_tile_cg3 u_tile_cg7 u_job_cg_east}
+set root_gate_order {0 4 1 5 2 6 3 7}
 
 
 # Margins in ps. Hold into the SRAM pins needs about 50 ps at FF, which the
