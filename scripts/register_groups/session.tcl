@@ -27,6 +27,9 @@ foreach cell $registers {
 # can be walked down to the registers, SRAMs and tiles that it serves.
 dict for {name cell} $clock_cells {
   puts "result clock_cell $name [get_property $cell ref_name] [power_words $cell]"
+  if {[get_property $cell is_clock_gate]} {
+    puts "result clock_gate $name"
+  }
   foreach output [get_pins -of_objects $cell -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $output]
     if {$net eq ""} {
