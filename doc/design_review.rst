@@ -5,7 +5,9 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows S1 to S3 come from a second review of the plan,
-held against the specification as it then stood.
+held against the specification as it then stood. Rows R13 to R17 come from
+the review of the plan's clock gates for the top's own registers (release
+1.3), each with the planted fault that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +124,61 @@ held against the specification as it then stood.
      - Outlines are derived from the first synthesis's areas.
      - first synthesis area report and the floorplan derivation in the
        physical design document
+   * - R13
+     - Root gates enabled by a job-busy signal miss the load of ``job_start``,
+       so group 0 never starts, and, closed at the drain, they drop the
+       adapter credits that tiles return after the last U word, so a later
+       job hangs.
+     - serious
+     - Root gates use ``job_active``, which is high in the ``job_start``
+       cycle, ORed with the stretched reset. A register that can load while
+       ``job_active`` is low (fill writes, bank states, the adapter credits,
+       ring copies) stays ungated unless its own condition is on its gate.
+     - faults ``sequencer_busy_gate`` (every bench run hangs at result
+       beat 0) and ``credit_busy_gate`` (job 1 of unit run ``small`` hangs)
+       in sign-off's fault check
+   * - R14
+     - A gate per u-store slice with the hold multiplexer removed makes every
+       token read the u of token 7.
+     - serious
+     - A gate's enable is the OR of its registers' load enables (``ax_valid``
+       of the slice's tile), and each pair keeps its select on the tile's
+       return count.
+     - fault ``u_store_slice_no_select`` (unit run ``workload`` misses at
+       result beat 0); register-by-register equivalence with release 1.2
+       (``make equivalence-release-unit``)
+   * - R15
+     - The stretched reset on a local gate lets the job registers copy the
+       ring's shadows with no request and the sequencer run its start branch
+       in the four cycles after release.
+     - serious
+     - Local gates take the unstretched synchronized reset only, as the
+       tile's gates do.
+     - fault ``local_gate_stretch``, caught by the bound assertions of
+       ``make check-assertions-unit`` (the sequencer starting without
+       ``job_start``). The sign-off bench does not see it, since the next job
+       start reloads every register that it disturbs.
+   * - R16
+     - The SRAM clock step can hang a macro's clock behind a local gate (for
+       example ``u_wsc_ram0`` behind the weight-scale holding gate), so its
+       reads miss edges.
+     - serious
+     - SRAM clocks hang only on nets that no gate drives, and the clock-tree
+       stage stops if a macro's clock pin is reached through anything but
+       buffers and inverters.
+     - ``make check-sram-clock-fault``: the check passes on the clock-tree
+       database and stops once ``u_wsc_ram0`` is moved behind the gate
+   * - R17
+     - The holding registers' gate enabled by accepted beats alone misses the
+       shift on ``written`` and the move from the second fill entry, so a
+       bank takes the same word twice.
+     - minor
+     - The enable of a holding register's gate includes the shift on
+       ``written`` and, for the fill buffer's first entry,
+       ``first_from_second``.
+     - register-by-register equivalence with release 1.2 (a copy with the
+       first entry's gate without ``first_from_second`` fails on its 259
+       registers)
    * - S1
      - core_rst_n falls alone while the router and the L2 side keep running.
        The gates drop fill_ready and res_valid at any phase of the clock, so

@@ -362,7 +362,55 @@ of the withdrawn request.
 Clock gates are ASAP7 ICG cells behind the wrapper ``lra_clock_gate``, with
 ``test_mode`` on the test enable. The top gates each tile's clock near the
 root of the core clock (eight gates), open while a job runs, and each tile
-gates its stage groups locally. At the top the synchronized reset, stretched
+gates its stage groups locally. The top also gates its own registers, as
+the table below lists. A gate's enable is the OR of the load enables of the
+registers behind it, and a register whose own enable is narrower keeps it
+as a multiplexer under the gate, so every register that had a load enable
+loads exactly when it did before. The spine arms' data registers loaded on
+every edge and now run on the tiles' enable. They hold the last beat
+between jobs, which their sources hold too, and every valid and control bit
+of the arms stays on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Registers
+     - Enable
+   * - ``u_adapter.u_slices[0..7].u_gate``
+     - the u store, one tile's eight pairs each (2,048 bits)
+     - ``ax_valid`` of the tile; each pair keeps its select on the tile's
+       return count
+   * - ``u_data_gate`` of each holding register (``u_act_hold``,
+       ``u_scale_hold`` of the activations and the weights,
+       ``u_weight_hold``, ``u_word_hold``), and the two spare gates of the
+       weight-scale holding register
+     - the holding registers (1,792 bits)
+     - a beat taken while empty, or the shift on ``written``
+   * - ``u_fill.u_first_gate``, ``u_fill.u_second_gate``
+     - the fill buffer's two entries (518 bits)
+     - an entry's load from the input, and for the first entry the move
+       from the second (``first_from_second``)
+   * - ``u_job.u_cfg_gate``
+     - the job registers (43 bits)
+     - ``take``
+   * - ``u_bus_gate``, ``u_block_scales_gate``, ``u_token_scales_gate``,
+       ``u_ax_word_gate``, ``u_ax_scale_word_gate`` (activations),
+       ``u_bus_gate`` (weights), ``u_queue_word_gate``, ``u_u_word_gate``
+       (adapter)
+     - the read data registers of the broadcast, the scales, the A·x reads,
+       the weight bus and the adapter program (1,008 bits)
+     - the valid bit of the read in its last stage
+   * - ``u_job_cg_west``, ``u_job_cg_east``
+     - the data registers of the two spine arms (800 bits)
+     - the tiles' enable: ``job_active``, the synchronized reset and its
+       four-cycle stretch
+
+Every local gate's enable also takes the synchronized reset, without a
+stretch. The stream output registers, the reset synchronizers, the ring
+domain, the SRAM clock pins, the registers that form the enables and every
+register that can load while no job runs (fill and bank state, the adapter
+credits, the ring copies) stay ungated. At the top the synchronized reset, stretched
 by four cycles past its release, is ORed into the enable of every root gate,
 so a tile whose clock is gated still sees its reset and its own reset
 register. In the tile the registered reset is ORed into every local gate's

@@ -359,9 +359,26 @@ check it in all eight tiles.
        next beat is added in cycle *c* + 5 and takes the sum through the
        forward path.
 
+``tests/props/lra_unit_gate_props.sv`` binds two more into ``lra_unit`` for
+the local clock gates of the top, whose enables take the synchronized reset
+without a stretch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Assertion
+     - Property
+   * - ``job_registers_on_take``
+     - The job registers change only in the cycle after a copy request is
+       taken.
+   * - ``sequencer_starts_on_job``
+     - The sequencer's ``all_started`` falls only in the cycle after
+       ``job_start``.
+
 Each assertion has a fault in ``tests/faults/`` that keeps every result
 correct, so that the sign-off bench passes with it, and only the assertion
-catches it. Both are ``[[fault]]`` entries of the sign-off configurations.
+catches it. All are ``[[fault]]`` entries of the sign-off configurations.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +404,20 @@ catches it. Both are ``[[fault]]`` entries of the sign-off configurations.
        in both simulators: "accumulator: two single-token beats of one
        entry on consecutive cycles did not update it on consecutive
        cycles".
+   * - ``local_gate_stretch.patch``
+     - The job registers' gate and a new gate on the sequencer's next-group
+       registers take the stretched reset of the root gates.
+     - Every run of ``make check-assertions-unit`` with a job, while the
+       bench passes: "clock gates: the sequencer started groups without a
+       job start".
+
+Three more faults plant wrong clock gating that the bench itself must catch
+(design review R13 and R14): a root gate on the sequencer enabled by its
+own busy signal (``sequencer_busy_gate.patch``, every run hangs), the
+adapter credits behind a gate that closes with the last U word
+(``credit_busy_gate.patch``, job 1 of ``test=small`` hangs), and the u
+store's slice gates with the per-pair select removed
+(``u_store_slice_no_select.patch``, the workload misses at result beat 0).
 
 Not covered here
 ----------------
@@ -476,15 +507,18 @@ tile's step-issue stall stuck on (tile_batch, by the lane-schedule check).
      - Run
    * - top, default draw
      - 28 of 30 (bar 26), control 19 of 20 (bar 14)
-     - ``signoff run signoff/lra_unit.toml --only mutants``
+     - ``signoff run signoff/lra_unit.toml --only mutants`` on the release
+       1.3 RTL
    * - top, seed 2
      - 28 of 30, control 19 of 20
-     - the same with ``--seed 2``
+     - the same with ``--seed 2`` on the release 1.2 RTL; not rerun
    * - tile, default draw
      - 30 of 30, control 19 of 20
      - ``signoff run signoff/lra_tile.toml --only mutants``
    * - top coverage
-     - lines 100 % (1,187), branches 99.6 % (546 of 548)
+     - lines 100 % (1,193), branches 99.5 % (545 of 548). Not reached: the
+       zero-to-one substitutions of the job registers' set and group
+       counts, and their hold arm, which their gate now never clocks
      - ``signoff run signoff/lra_unit.toml --only coverage``
    * - tile coverage
      - lines 100 % (424), branches 100 % (176)
