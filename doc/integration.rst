@@ -16,8 +16,8 @@ Hand-off views
 into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
 session logs and constraint comparisons into ``build/handoff/logs``. Each
 file name begins with its level (``LEVEL`` below). The views of this
-release were built by ``make handoff`` in the clean build of commit 225ab58,
-right after its ``make signoff``, in 1 min 14 s at two threads, and all
+release were built by ``make handoff`` in the clean build of commit 45145c4,
+right after its ``make signoff``, in 56 s at two threads, and all
 twelve stand-alone constraint files passed their comparison (largest
 difference 0.001 ps).
 
@@ -97,13 +97,13 @@ transition of 0 ps.
      - 100.4 / 127.0
      - 80.5 / 103.7
    * - ``lra_unit`` ``core_clk``
-     - 319.1 / 407.5
-     - 237.1 / 309.4
-     - 191.0 / 254.5
+     - 297.9 / 413.2
+     - 217.6 / 309.0
+     - 173.0 / 250.7
    * - ``lra_unit`` ``ring_clk``
-     - 47.9 / 53.0
-     - 37.2 / 41.3
-     - 31.2 / 35.1
+     - 48.2 / 53.6
+     - 37.0 / 41.4
+     - 31.0 / 35.0
 
 The timing model cannot keep exceptions that end at pins inside the block,
 so the top's model gives ``core_rst_n`` setup and hold arcs against
@@ -141,8 +141,11 @@ The layout flow reads each level's constraints with a few margins of its
 own (``sdc/lra_unit.sdc``), which sign-off and the hand-off views do not
 carry. They stand for the difference between flat timing's port reference,
 the mean clock arrival over every register of the unit, and the top's own
-mean, from which sign-off counts. On the release 1.2 layout the flat
-reference comes about 30 ps later at SS and 25 ps later at FF.
+mean, from which sign-off counts. On the release 1.3 layout the flat
+reference comes 41.9 ps later at SS and 34.8 ps later at FF (about 30 and
+25 ps on release 1.2). The margins below were set on release 1.2 and kept,
+so at FF they cover about 10 ps less than the present gap: flat timing
+reads the results' hold 9.8 ps over zero rather than the 15 ps aimed at.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +170,10 @@ reference comes about 30 ps later at SS and 25 ps later at FF.
 The later hold of ``core_rst_n`` matches the output offset on its
 port-to-port path to ``res_valid`` and ``fill_ready``, whose two ends share
 the flat reference. At the reset synchronizers, its other ends, the flow
-is 25 ps more optimistic than sign-off, which finds more than 35 ps of hold
-there. The flow also repairs to hold margins of 15 ps (10 ps on the routed
+is 25 ps more optimistic than sign-off, which on release 1.3 finds the
+removal of ``core_rst_n`` at the first synchronizer stage met by 0.2 ps at
+FF. A layout that moves that synchronizer must time it without the
+offset. The flow also repairs to hold margins of 15 ps (10 ps on the routed
 layout) and a setup margin of 10 ps (5 ps routed). With these margins the
 flow's final report of each level is clean. The figures of the release
 build are in the README.
@@ -292,13 +297,12 @@ outside these 3%.
    * - ``lra_tile``
      - 1%
      - 0.25% (1.75 mV)
-     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit 225ab58
+     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit 45145c4
    * - ``lra_unit``
      - 2%
-     - 1.44% on VDD (10.0 mV), worst at a clock buffer in the column, and
-       1.25% on VSS (8.74 mV), worst at the scale SRAM in the middle of the
-       column
-     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit 225ab58
+     - 1.24% on VDD (8.66 mV) and 1.20% on VSS (8.38 mV), both worst at the
+       scale SRAM in the middle of the column
+     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit 45145c4
 
 The drop is computed at TT (0.7 V) with the power of the sign-off workload,
 which adds an assumed 3 mW for each SRAM to the power of its typical view
@@ -342,7 +346,7 @@ are clocked at about the time of the unit's registers.
 Counted flat from the ``core_clk`` port to every register of the top and the
 tiles, the insertion delay must stay within 595 ps and the skew within
 100 ps across the tile boundaries. ``make check-clock-flat`` in ``make
-signoff`` at commit 225ab58, with the netlists and SPEF of both levels,
+signoff`` at commit 45145c4, with the netlists and SPEF of both levels,
 measured:
 
 .. list-table::
@@ -352,14 +356,14 @@ measured:
      - Insertion (ps)
      - Skew (ps)
    * - SS
-     - 405.1
-     - 68.9
+     - 417.5
+     - 97.1
    * - TT
-     - 308.2
-     - 59.8
+     - 311.8
+     - 79.6
    * - FF
-     - 253.9
-     - 54.8
+     - 252.7
+     - 69.1
 
 Port budgets
 ~~~~~~~~~~~~
@@ -431,7 +435,7 @@ both met, a receiver whose registers see the edge no earlier than the
 the router) for its path and setup, whatever the latency inside the unit.
 The L2 side and the router must therefore clock their receiving registers
 no earlier than the edge reaches the ``core_clk`` port.
-``make check-clock-flat`` in ``make signoff`` at commit 225ab58 measured at
+``make check-clock-flat`` in ``make signoff`` at commit 45145c4 measured at
 SS:
 
 .. list-table::
@@ -442,23 +446,23 @@ SS:
      - Valid at the pins
      - Slack
    * - results (130 registers)
-     - 364.3 to 373.6 ps
-     - 504.0 ps
-     - +17.0 ps
+     - 361.0 to 365.3 ps
+     - 495.7 ps
+     - +25.3 ps
    * - ``fill_ready``
-     - 364.3 ps
-     - 516.5 ps
-     - +59.5 ps
+     - 361.0 ps
+     - 516.0 ps
+     - +60.0 ps
 
 Each stream output leaves its register through one gate and one port
 buffer, and the stream registers have a clock branch of their own, so that
-the 130 result outputs are valid within 13 ps of each other at SS (``make
+the 130 result outputs are valid within 7 ps of each other at SS (``make
 stream-table`` lists every stream port with its register, clock arrival,
 cells and wires). Flat timing takes its reference as the mean arrival over
 every register of both levels, which lies later than the reference of the
 hand-off constraints (Estimates and model limits). Against it the stream
-outputs hold for at least 8.2 ps at FF (``make check-flat-timing``), the
-results for at least 18.0 ps. A
+outputs hold for at least 9.0 ps at FF (``make check-flat-timing``), the
+results for at least 9.8 ps. A
 result receiver clocked as late as that mean still sees the outputs hold,
 by that margin less its own hold time.
 
@@ -581,7 +585,7 @@ The placed top has nine chains. Core chain *k* enters tile *k* from
 through a strip of the top's flip-flops to ``scan_out[k]`` on the south
 edge. The chains of the signed-off tile hold 1,804, 1,804, 1,804 and 1,802
 flip-flops, 7,214 in all. The lengths below are those of the top's layout
-built by ``make signoff`` at commit 225ab58, as its placement stitched the
+built by ``make signoff`` at commit 45145c4, as its placement stitched the
 chains, and
 ``make check-scan-unit CHECK_STAGE=final`` shifted all nine chains of the final
 netlists with no bit wrong.
@@ -652,17 +656,20 @@ The top's own registers are not gated.
 
 A root gate is open while a job is active, while the synchronized core reset
 is asserted and for four ``core_clk`` cycles after its release, so that a
-gated tile still sees its reset. A local gate is open while its stage has
-work and while the tile's registered reset is asserted. With ``test_mode``
+gated tile still sees its reset. The top's two job gates of the spine arms
+have the same enable. A local gate, in the tile or in the top, is open while
+its registers load and while the synchronized reset is asserted, with no
+stretch. With ``test_mode``
 at 1 all gates are open whatever their enables, which the shift needs because
 the enables are not held while the chains move. In functional operation
 ``test_mode`` must be held at 0, as the functional constraints assume.
 
 Between jobs the root gates are closed, so the 57,712 registers of the eight
-tiles see no clock edge, while the top's registers, the trunk up to the root
-gates and the SRAM clock pins keep running. ``make check-idle-power`` in ``make
-signoff`` at commit 225ab58 measured the idle standard-cell power on the
-final netlists at 13.0% of full load (12.31 against 94.40 mW at TT), against
+tiles see no clock edge, and the top's gates hold 6,193 of its 7,303
+registers, while the trunk, the top's 1,110 ungated registers and the SRAM
+clock pins keep running. ``make check-idle-power`` in ``make
+signoff`` at commit 45145c4 measured the idle standard-cell power on the
+final netlists at 3.5% of full load (3.12 against 89.19 mW at TT), against
 the limit of 15%. The figure rests on the following:
 
 * Idle is the last 200 ``core_clk`` cycles (222 ns) of the testbench's
@@ -707,8 +714,9 @@ Estimates and model limits
   out of all power figures.
 * The top's view counts each tile by its clock pin, and flat timing counts
   every tile register. The two references of the port budgets therefore
-  differ by about 26 ps at SS and 19 ps at FF, and the flow times the core
-  inputs' setup and the stream outputs' hold against the later one as well.
+  differ by 41.9 ps at SS and 34.8 ps at FF on release 1.3, and the flow
+  times the core inputs' setup and the stream outputs' hold with margins
+  of 30 and 25 ps toward the later one.
 * ASAP7 has no LVS deck and no antenna rules. The GDS's metal and vias are
   traced to the cells' and tiles' pins, and no device is extracted. The DRC
   deck ran on 36 of the tile's 72 windows of 10 um and on 282 of the top's

@@ -518,6 +518,15 @@ of the resistance on M8 and M9 took the drop to 2.05%, on the rails to
 M5 and M6 straps every 5.4 um, the grid dropped 1.47%, and with M7 at 5.4 um
 as well 1.37%, so the M5 and M6 pitch was halved and M7 kept.
 
+In the channels beside the SRAMs the M5 pairs fall just outside the rows or
+are cut by the SRAM halos, and on release 1.2 a row end between
+``u_adp_ram1`` and ``u_wsc_ram1`` hung 4.7 to 5.0 um from its only via stack.
+Two clock buffers on it set the top's worst VDD point (10.05 mV, 1.44%),
+about half of it along the M1 and M2 rail. Every row end beside an SRAM that
+lies more than half a pitch from its row's nearest pair now gets a pair of
+its own just inside the row, seven on this floorplan, so that no rail point
+lies more than 2.89 um from a stack.
+
 Floorplan check
 ~~~~~~~~~~~~~~~
 
@@ -579,22 +588,36 @@ Clock tree
 
 The eight root gates ``u_tile_cg0`` to ``u_tile_cg7`` are placed in one row
 four rows above the ``core_clk`` pin, in the west-to-east order of their
-tiles, and fixed, so that every tile branch leaves the root at once. The SRAM
-clock pins leave the clock net before the tree is built, because the builder
-would put them on a macro tree ahead of the registers that read them. Each
-then gets a leaf buffer of its own beside the leaf buffer whose registers lie
-nearest its pin, on the same parent net.
+tiles, and fixed, so that every tile branch leaves the root at once. The
+top's own 28 gates (specification, clocks, resets and test) are left where
+placement puts them, beside their registers, and become leaves of the top's
+tree; the two job gates of the spine arms among them too. In the root row
+they made the tiles' latest clock pin 39 ps later (run record of release
+1.3). The SRAM clock pins leave the clock net before the tree is built,
+because the builder would put them on a macro tree ahead of the registers
+that read them. Each then gets a leaf buffer of its own beside the leaf
+buffer whose registers lie nearest its pin, on the same parent net, and the
+stage stops if any SRAM's clock pin is then reached through anything but
+buffers and inverters from the port.
 
-The builder balances the tiles' pins against the top's registers by the
-clock-tree arcs of the tiles' views. It left the two middle tiles of the
-south row about 40 ps early, and from one placement to the next it put the
-top's registers about 30 ps earlier or later, which moved the flat skew
-between 75 and 104 ps. A balance step after the tree therefore puts a delay
-cell (BUFx4) ahead of every tile pin that is more than 15 ps earlier than
-the latest one, and ahead of the top's own branches of the trunk when the
-top's registers are more than 15 ps earlier than the latest tile's registers
-less 40 ps. The tile's insertion is taken as 150 ps from its pin, as the
-flat clock check of the routed top reads it.
+The tree is built twice. The builder balances the top's registers against
+the tiles' pins by the clock-tree arcs of the tiles' views, and with most of
+the top's registers behind a gate it made the top's branches the latest and
+put their mean about 50 ps later than the balance below wants. A first tree
+of the whole design therefore only gives the tiles their branches. The
+top's sinks then leave it, every cell that no longer reaches a tile gate
+goes, and the rest leaves the port under names of its own (``tile_``)
+while a second tree is built for the top's sinks alone, at 233 to 273 ps.
+The tiles' tree then joins the port again.
+
+A balance step after the tree puts a delay cell (BUFx4) ahead of every tile
+pin that is more than 10 ps earlier than the latest one, and, in up to
+eight rounds, below the top's root buffer ahead of each of the top's
+branches while the top's registers are more than 10 ps earlier than the
+latest tile pin plus the tile's insertion of 150 ps less 55 ps. The tile's
+insertion is taken as the flat clock check of the routed top reads it. On
+the release 1.3 layout the latest tile pin is at 260 ps and the top's
+registers at 365 ps by the placement estimate, after five delay cells.
 
 The top's registers stay about 40 ps ahead of the tiles' at SS, and the
 registers of the stream outputs have a branch of their own, because design
@@ -622,14 +645,17 @@ extracted wires, because the placement estimate puts the branch about
 30 ps late at SS. It tries every count within two of three, each with one
 of eight cells last, and keeps the one that leaves the outputs' hold at FF
 and S3 at SS the most over their aims, 12 ps and 18 ps by the flow's
-constraints. On the release 1.2 layout it took four cells, the last a
-``BUFx6f``, and the result registers are clocked at 364 to 374 ps at SS and
-242 to 248 ps at FF, against tile register means of 374 to 397 ps and 234
-to 247 ps.
+constraints. On the release 1.3 layout it took three cells, the last a
+``BUFx8``, and the result registers are clocked at 361 to 365 ps at SS and
+239 to 243 ps at FF, against tile register means of 374 to 409 ps and 232
+to 246 ps.
 
-Flat timing's reference comes about 30 ps later at SS and 25 ps later at FF
-than the top's own mean, which sign-off and the flow count from (26 and
-19 ps on release 1.1). Once the tree stands, the flow constraints let every
+Flat timing's reference comes 41.9 ps later at SS and 34.8 ps later at FF
+than the top's own mean, which sign-off and the flow count from (about 30
+and 25 ps on release 1.2, 26 and 19 ps on release 1.1). The top's own tree
+and its 55 ps lead widened the gap, and the offsets below were kept from
+release 1.2, so the results' flat hold reads 9.8 ps where the flow's hold
+figure for them allowed for about 20. Once the tree stands, the flow constraints let every
 core input arrive 30 ps later for setup, and they hold the stream outputs
 25 ps and the scan outputs 20 ps longer than their budgets ask, on top of
 the flow's hold margin. The inputs keep their hold from the top's mean,
@@ -646,7 +672,7 @@ differences that remain are listed in the integration notes.
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The figures are from the placement of ``make signoff`` at commit 225ab58
+The figures are from the placement of ``make signoff`` at commit 45145c4
 (``make report-unit``), at SS with ideal clocks and estimated wires. The
 tiles are timed by the Liberty model of the routed tile and the SRAMs by
 their typical-only model with a 10% derate, so the figures are estimates.
@@ -658,19 +684,20 @@ their typical-only model with a 10% derate, so the figures are estimates.
    * - Figure
      - Value
    * - Cells (with port buffers and repairs, without taps)
-     - 35,038
+     - 32,603
    * - Cell area
-     - 5,255.8 um²
+     - 5,295.8 um²
    * - Utilization (cells, SRAMs and tiles over the core)
-     - 55.1%
+     - 55.2%
    * - LVT share of the cells
-     - 3.0%
+     - 2.2%
    * - Worst negative setup slack, all paths
      - none (0.0 ps)
    * - Worst hold slack at the placement
-     - +5.8 ps
+     - +4.6 ps
 
-Release 1.1 placed 45,142 cells with 6.1% in LVT; the crosstalk cures that
+Release 1.2 placed 35,038 cells with 3.0% in LVT, release 1.1 45,142 with
+6.1%; the crosstalk cures that
 the flow now leaves out account for the difference. Release 1.0 placed
 45,371 cells, and the placement of the layout of 06:58, which kept the
 placer's trial buffers, had 60,301 (Cell census).
@@ -683,8 +710,8 @@ level by class, at any stage (``CENSUS_STAGE``), and the top's repair
 buffers by the net group of the driver that they serve. Placed cells are all
 instances but taps, end caps, fill, tiles and SRAMs, as sign-off counts
 them. The figures below are from the final layouts of ``make signoff`` at
-commit 225ab58 (release 1.2); those of release 1.1 are in the run record of
-the area and power recovery.
+commit 45145c4 (release 1.3); those of release 1.2 are in the run record of
+the area and power recovery and in brackets below.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +721,7 @@ the area and power recovery.
      - ``lra_unit``
    * - Logic from synthesis, and rebuilt by setup repair
      - 13,355
-     - 18,900
+     - 19,609 (18,900)
    * - Tie cells
      - 0
      - 12
@@ -703,32 +730,38 @@ the area and power recovery.
      - 7,303
    * - Clock gates
      - 76
-     - 8
+     - 36 (8)
    * - Clock tree
      - 411
-     - 387
+     - 545 (387)
    * - Hold buffers
      - 1,483
-     - 3,063
+     - 8,310 (3,063)
    * - Port buffers, and the stream gates' copies
      - 671
      - 609
    * - Repair buffers
      - 728
-     - 8,972
+     - 8,181 (8,972)
    * - Placed cells
      - 23,938
-     - 39,254
+     - 44,605 (39,254)
 
 The requirements estimate about 206,000 placed cells for the unit, 24,000
 for each tile and 14,000 for the top. The flat design has 8 × 23,938 +
-39,254 = 230,758 (262,012 in release 1.1). The tile holds 32 lanes, the
+44,605 = 236,109 (230,758 in release 1.2, 262,012 in release 1.1). The tile holds 32 lanes, the
 most that the requirements accept, in 20,699 synthesized cells. Its hold
 buffers stand mostly on the inputs and on register-to-register paths
 through one inverter, since the scan chains now follow the clock leaves
 (Scan). The top's own logic is larger than planned because of the
-2,048-bit u store and the fill holding registers (26,220 synthesized
+2,048-bit u store and the fill holding registers (27,045 synthesized
 cells), and its repair buffers serve nets that cross a tile row or an arm.
+Its hold buffers rose with the clock gates. They stand mostly on paths
+between registers behind different gates (the adapter's slices into its
+u word register, the fill buffer's second entry into its first, the
+activation holding registers into the weight path's scan hops), whose
+branches lie up to 40 ps apart, where the release 1.2 tree put every such
+pair on leaves a few picoseconds apart.
 
 The top's repair buffers by net group, on the final layout, are below. Far
 is the distance from the driver to its farthest load, and spacing that
@@ -855,53 +888,52 @@ estimates.
      - Full load
      - Idle
    * - Standard cells
-     - 94.40 mW
-     - 12.31 mW
-   * - Eight tiles together (8.16 mW each at full load)
+     - 89.19 mW
+     - 3.12 mW
+   * - Eight tiles together (8.17 mW each at full load)
      - 65.33 mW
      - 0.09 mW
    * - Top's own cells
-     - 29.07 mW
-     - 12.22 mW
+     - 23.86 mW
+     - 3.03 mW
    * - Clock tree (buffers, inverters and clock gates)
-     - 14.98 mW
-     - 3.89 mW
+     - 13.49 mW
+     - 1.34 mW
    * - Registers
-     - 37.19 mW
-     - 7.91 mW
+     - 32.71 mW
+     - 1.22 mW
    * - Combinational logic
-     - 42.24 mW
-     - 0.50 mW
+     - 42.99 mW
+     - 0.56 mW
    * - SRAMs at 3 mW each (estimate)
      - 30.00 mW
      - 30.00 mW
    * - Total
-     - 124.40 mW
-     - 42.31 mW
+     - 119.19 mW
+     - 33.12 mW
    * - VDD current
-     - 177.7 mA
-     - 60.4 mA
+     - 170.3 mA
+     - 47.3 mA
 
-Idle standard-cell power is 13.0% of full-load power, against the
-limit of 15%. In the idle window the root gates ``u_tile_cg0`` to
-``u_tile_cg7`` hold every tile's clock, so each tile draws only its leakage.
-Nearly all of the idle power is the top's own: its clock tree and the clock
-pins of its 7,303 registers. At full load the unit draws about a third of
-the 375 mW for which the power grid is sized.
+Idle standard-cell power is 3.5% of full-load power, against the limit of
+15%. In the idle window the root gates ``u_tile_cg0`` to ``u_tile_cg7``
+hold every tile's clock, so each tile draws only its leakage, and the top's
+28 gates hold 6,193 of its 7,303 registers. What remains is the top's trunk
+and free leaves, the 1,110 ungated registers (1.20 mW at their clock pins)
+and leakage. At full load the unit draws about a third of the 375 mW for
+which the power grid is sized.
 
 Release 1.1 drew 99.18 mW in its standard cells at full load and 12.71 mW
-idle (12.8%). Release 1.2 takes 4.78 mW off the full load, mostly in the
-top's combinational logic (the repair buffers) and a little in each tile
-(the hold buffers). It does not reach the 92 mW target of release 1.2.
-More than half of the standard cells' power is drawn by the clock tree and
-the registers (52.2 of 94.4 mW). Giving slack to power in the clock-tree
-stage's repair (``repair_timing -recover_power``) or to area and power in
-every repair left the full load within 0.2 mW and broke the top's hold, so
-a further cut needs clock gates on the top's ungated registers or on more
-of the tiles' (pending list).
+idle (12.8%), release 1.2 94.40 and 12.31 mW (13.0%). Release 1.3 takes
+5.21 mW off the full load and 9.19 mW off the idle figure, all in the top:
+its registers draw 5.12 instead of 9.60 mW at full load and its clock tree
+2.74 instead of 4.22 mW, most of it in the u store, the holding registers
+and the fill buffer (register groups in the run record of release 1.3).
+The top's combinational logic rose by about 1 mW with the hold buffers
+between gated groups.
 
 The figures are from ``make power-reports`` in ``make signoff`` on a clean
-checkout of commit 225ab58, on that run's final layouts of both levels. It
+checkout of commit 45145c4, on that run's final layouts of both levels. It
 writes a report for each window (``full_load.txt`` and ``idle.txt``) and a
 summary (``summary.txt``) to ``build/power``. Each report splits the power
 by level, with every tile on its own, by group, into internal, switching and
