@@ -61,3 +61,14 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-25 23:50,lra_tile,signoff,0.0694,0.000,0.0138,0,0,6739.0,65.9,make signoff on a clean clone of 225ab58: SIGNOFF PASS with --record (28 checks); 1483 hold buffers and 23938 placed cells
 2026-12-26 00:32,lra_tile,release,0.0694,0.000,0.0138,0,0,6739.0,65.9,signoff run --release on the clean build of 225ab58: SIGNOFF PASS (29 checks)
 2026-12-26 02:06,lra_unit,release,0.0533,0.000,0.0107,0,0,135112.0,55.6,signoff run --release on the clean build of 225ab58: SIGNOFF PASS (31 checks)
+2026-12-26 02:58,lra_unit,final,-0.0465,-5.2839,-0.0034,0,0,135112.0,,release 1.3 scratch run a: RTL clock gates with the arms' job gates in the root row; the builder put the top's registers at 431 ps against 393; stream outputs lost their window
+2026-12-26 03:04,lra_unit,final,-0.0084,-0.2500,-0.0175,0,0,135112.0,,run b: a with the builder's gate copies; hold -17.5 ps at SS on the stream outputs and a scan hop
+2026-12-26 03:20,lra_unit,final,-0.0052,-0.0270,-0.0159,0,0,135112.0,,run e: job gates beside their registers; routed top mean 402.5 ps at SS; S3 -2.6 ps; flat skew 59.3 ps
+2026-12-26 03:42,lra_unit,final,-0.0062,-0.1339,-0.0016,0,0,135112.0,,run f: top's tree alone and the tile branches on the gated nets; flat skew 212.6 ps
+2026-12-26 03:58,lra_unit,final,0.0114,0.000,0.0114,0,0,135112.0,,run g: tiles' tree first then the top's alone with a lead of 65 ps; S3 +19.6 ps but flat skew 129.8 ps
+2026-12-26 04:02,lra_unit,route,,,,,2,135112.0,,run i: tile branches from a tree of the whole design and the top's own tree; detailed routing left 2 violations and extraction refused the layout
+2026-12-26 04:12,lra_unit,final,0.0163,0.000,0.0116,0,0,135112.0,56.0,run j: i with M5 pairs at the row ends beside the SRAMs; flat skew 97.1 ps; S3 +25.3 ps; the release layout
+2026-12-26 04:47,lra_tile,signoff,0.0694,0.000,0.0138,0,0,6739.0,65.9,make signoff on a clean clone of 45145c4: SIGNOFF PASS with --record (28 checks); tile unchanged since release 1.2
+2026-12-26 05:55,lra_unit,signoff,0.0741,0.000,0.0002,0,0,135112.0,56.0,make signoff on a clean clone of 45145c4: SIGNOFF PASS with --record (30 checks); hold figure is the reset removal at the core reset synchronizer (+11.6 ps register hold); 89.19 mW full load and 3.12 mW idle
+2026-12-26 06:15,lra_tile,release,0.0694,0.000,0.0138,0,0,6739.0,65.9,signoff run --release on the clean build of 45145c4: SIGNOFF PASS (29 checks)
+2026-12-26 07:12,lra_unit,release,0.0741,0.000,0.0002,0,0,135112.0,56.0,signoff run --release on the clean build of 45145c4: SIGNOFF PASS (31 checks)

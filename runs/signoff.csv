@@ -15,17 +15,17 @@ lra_unit,bench_lanes,32
 lra_unit,bench_products_per_cycle,256.578
 lra_unit,bench_workload_end_ns,129330
 lra_unit,bench_workload_start_ns,19409.4
-lra_unit,cell_area_um2,5685.92
+lra_unit,cell_area_um2,6204.21
 lra_unit,core_area_um2,135112
 lra_unit,die_area_um2,136950
 lra_unit,excepted_endpoints,192
 lra_unit,exceptions,13
-lra_unit,hold_slack_ns,0.010682
+lra_unit,hold_slack_ns,0.000181
 lra_unit,max_delays_ns,1.111
 lra_unit,period_ns,1.111
-lra_unit,power_mw,131.33
+lra_unit,power_mw,125.826
 lra_unit,products_per_lane_cycle,8.01806
-lra_unit,setup_slack_ns,0.053263
-lra_unit,synth_cells,26220
-lra_unit,timed_endpoints,40088
-lra_unit,wire_length_um,1.1684e+06
+lra_unit,setup_slack_ns,0.074091
+lra_unit,synth_cells,27045
+lra_unit,timed_endpoints,40144
+lra_unit,wire_length_um,1.20386e+06
