@@ -42,6 +42,9 @@ include flow/tile.mk
 include flow/checks.mk
 include flow/assertions.mk
 include flow/census.mk
+include eco/satfinite/sources.mk
+include eco/satfinite/identity.mk
+include eco/satfinite/eco.mk
 include flow/handoff.mk
 include flow/stream.mk
 
@@ -67,7 +70,7 @@ lint:
 
 # sign-off
 .PHONY: test signoff
-test: model-check check-assertions
+test: model-check satfinite-model-check check-assertions
 	signoff lock
 	@status=0; \
 	for level in lra_tile lra_unit; do \
@@ -77,13 +80,25 @@ test: model-check check-assertions
 	    echo "$$level: no bench yet"; \
 	  fi; \
 	done; \
+	$(MAKE) satfinite-bench || status=1; \
 	exit $$status
 
 # The tile must pass its own run first, since the top's run checks it.
 # SIGNOFF_FLAGS passes --record or --release to both whole runs.
 SIGNOFF_FLAGS ?=
 
+# release 1.4: the base rebuilt and held to release 1.3, then the ECO of
+# both levels, their sign-off and the own checks on the ECO layouts
 signoff:
+	$(MAKE) finish-tile views-tile finish-unit
+	$(MAKE) satfinite-sources satfinite-cases
+	$(MAKE) signoff-satfinite-tile
+	$(MAKE) signoff-satfinite-unit
+	$(MAKE) satfinite-checks
+
+# release 1.3, the base of the ECO
+.PHONY: signoff-base
+signoff-base:
 	$(MAKE) finish-tile views-tile signoff-tile
 	$(MAKE) finish-unit signoff-unit
 	status=0; $(MAKE) -k checks CHECK_STAGE=final XCHECK_STAGE=final || status=1; \

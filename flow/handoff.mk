@@ -3,6 +3,17 @@ HANDOFF_TILE := $(HANDOFF)/lra_tile
 HANDOFF_UNIT := $(HANDOFF)/lra_unit
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
+
+# release 1.4: the layouts of the ECO on both levels, the top with the ECO
+# tile's views
+HANDOFF_TILE_BUILD := $(SAT_TILE)
+HANDOFF_UNIT_BUILD := $(SAT_UNIT)
+HANDOFF_TILE_ENV := BUILD=$(HANDOFF_TILE_BUILD) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=
+HANDOFF_UNIT_ENV := BUILD=$(HANDOFF_UNIT_BUILD) SDC=$(UNIT_SDC) CORNER=SS \
+  MACRO_LEFS="$(UNIT_SRAM_LEFS) $(HANDOFF_TILE_BUILD)/views/lra_tile.lef" \
+  MACRO_LIBS_SS="$(UNIT_SRAM_LIBS) $(HANDOFF_TILE_BUILD)/views/lra_tile_SS.lib" \
+  MACRO_LIBS_TT="$(UNIT_SRAM_LIBS) $(HANDOFF_TILE_BUILD)/views/lra_tile_TT.lib" \
+  MACRO_LIBS_FF="$(UNIT_SRAM_LIBS) $(HANDOFF_TILE_BUILD)/views/lra_tile_FF.lib"
 HANDOFF_MODES := func shift
 
 # The kit has one extraction model, so one SPEF serves every corner.
@@ -18,60 +29,60 @@ define copy_view
 	cp $(1) $@
 endef
 
-# the tile as its flow wrote it, views included
-$(HANDOFF_TILE)/lra_tile.gds: $(TILE)/final.gds
+# the tile as the ECO wrote it, views included
+$(HANDOFF_TILE)/lra_tile.gds: $(HANDOFF_TILE_BUILD)/final.gds
 	$(call copy_view,$<)
 
-$(HANDOFF_TILE)/lra_tile.v: $(TILE)/final.odb
-	$(call copy_view,$(TILE)/final.v)
+$(HANDOFF_TILE)/lra_tile.v: $(HANDOFF_TILE_BUILD)/final.odb
+	$(call copy_view,$(HANDOFF_TILE_BUILD)/final.v)
 
-$(HANDOFF_TILE)/lra_tile_all_corners.spef: $(TILE)/final.odb
-	$(call copy_view,$(TILE)/final.spef)
+$(HANDOFF_TILE)/lra_tile_all_corners.spef: $(HANDOFF_TILE_BUILD)/final.odb
+	$(call copy_view,$(HANDOFF_TILE_BUILD)/final.spef)
 
-$(HANDOFF_TILE)/lra_tile_%.lib: $(TILE)/views/lra_tile_%.lib
+$(HANDOFF_TILE)/lra_tile_%.lib: $(HANDOFF_TILE_BUILD)/views/lra_tile_%.lib
 	$(call copy_view,$<)
 
 # the SS session writes the abstract too
-$(HANDOFF_TILE)/lra_tile.lef: $(TILE)/views/lra_tile_SS.lib
-	$(call copy_view,$(TILE)/views/lra_tile.lef)
+$(HANDOFF_TILE)/lra_tile.lef: $(HANDOFF_TILE_BUILD)/views/lra_tile_SS.lib
+	$(call copy_view,$(HANDOFF_TILE_BUILD)/views/lra_tile.lef)
 
-# the top as its flow wrote it, with the eight tiles' layouts merged into its GDS
-$(HANDOFF_UNIT)/lra_unit.gds: $(UNIT)/final.gds
+# the top as the ECO wrote it, with the eight tiles' layouts merged into its GDS
+$(HANDOFF_UNIT)/lra_unit.gds: $(HANDOFF_UNIT_BUILD)/final.gds
 	$(call copy_view,$<)
 
-$(HANDOFF_UNIT)/lra_unit.v: $(UNIT)/final.odb
-	$(call copy_view,$(UNIT)/final.v)
+$(HANDOFF_UNIT)/lra_unit.v: $(HANDOFF_UNIT_BUILD)/final.odb
+	$(call copy_view,$(HANDOFF_UNIT_BUILD)/final.v)
 
-$(HANDOFF_UNIT)/lra_unit_all_corners.spef: $(UNIT)/final.odb
-	$(call copy_view,$(UNIT)/final.spef)
+$(HANDOFF_UNIT)/lra_unit_all_corners.spef: $(HANDOFF_UNIT_BUILD)/final.odb
+	$(call copy_view,$(HANDOFF_UNIT_BUILD)/final.spef)
 
 # the sessions of each level run again when the content of their inputs changes
 HANDOFF_SCRIPTS := flow/asap7.tcl flow/handoff_sdc.tcl flow/supply_netlist.tcl
 
-$(HANDOFF_LOGS)/lra_tile.sum: FORCE | $(TILE)/final.odb
-	$(call content_sum,$(addprefix $(TILE)/final.,odb v spef) $(HANDOFF_SCRIPTS) flow/tile_settings.tcl \
+$(HANDOFF_LOGS)/lra_tile.sum: FORCE | $(HANDOFF_TILE_BUILD)/final.odb
+	$(call content_sum,$(addprefix $(HANDOFF_TILE_BUILD)/final.,odb v spef) $(HANDOFF_SCRIPTS) flow/tile_settings.tcl \
 	  $(TILE_SDC_FILES) sdc/lra_tile_shift.sdc)
 
-$(HANDOFF_LOGS)/lra_unit.sum: FORCE | $(UNIT)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/lra_tile_$(corner).lib)
-	$(call content_sum,$(addprefix $(UNIT)/final.,odb v spef) $(HANDOFF_SCRIPTS) flow/unit_views.tcl \
+$(HANDOFF_LOGS)/lra_unit.sum: FORCE | $(HANDOFF_UNIT_BUILD)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_BUILD)/views/lra_tile_$(corner).lib)
+	$(call content_sum,$(addprefix $(HANDOFF_UNIT_BUILD)/final.,odb v spef) $(HANDOFF_SCRIPTS) flow/unit_views.tcl \
 	  flow/unit_settings.tcl $(UNIT_SDC_FILES) sdc/lra_unit_shift.sdc \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/lra_tile_$(corner).lib))
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_BUILD)/views/lra_tile_$(corner).lib))
 
 # netlists with supply pins
 $(HANDOFF_TILE)/lra_tile_pg.v: $(HANDOFF_LOGS)/lra_tile.sum
 	@mkdir -p $(@D)
-	$(TILE_ENV) CORNER=SS SETTINGS=flow/tile_settings.tcl NETLIST=$@ \
+	$(HANDOFF_TILE_ENV) CORNER=SS SETTINGS=flow/tile_settings.tcl NETLIST=$@ \
 	  $(call layout,flow/supply_netlist.tcl,$(HANDOFF_LOGS)/lra_tile_pg.log)
 
 $(HANDOFF_UNIT)/lra_unit_pg.v: $(HANDOFF_LOGS)/lra_unit.sum
 	@mkdir -p $(@D)
-	$(UNIT_ENV) SETTINGS=flow/unit_settings.tcl NETLIST=$@ \
+	$(HANDOFF_UNIT_ENV) SETTINGS=flow/unit_settings.tcl NETLIST=$@ \
 	  $(call layout,flow/supply_netlist.tcl,$(HANDOFF_LOGS)/lra_unit_pg.log)
 
 # The top's timing views are written like the tile's, one corner a session,
 # from the functional constraints. The SS session writes the abstract too.
 $(HANDOFF_UNIT)/lra_unit_%.lib: $(HANDOFF_LOGS)/lra_unit.sum
-	$(UNIT_ENV) SDC=sdc/lra_unit_func.sdc CORNER=$* VIEWS=$(HANDOFF_UNIT) \
+	$(HANDOFF_UNIT_ENV) SDC=sdc/lra_unit_func.sdc CORNER=$* VIEWS=$(HANDOFF_UNIT) \
 	  $(call layout,flow/unit_views.tcl,$(HANDOFF_LOGS)/lra_unit_views_$*.log)
 
 $(HANDOFF_UNIT)/lra_unit.lef: $(HANDOFF_UNIT)/lra_unit_SS.lib
@@ -101,7 +112,7 @@ define standalone_sdc
 endef
 
 $(HANDOFF_TILE)/lra_tile_%.sdc: $(HANDOFF_LOGS)/lra_tile.sum
-	$(call standalone_sdc,lra_tile,$(TILE),$(TILE_ENV))
+	$(call standalone_sdc,lra_tile,$(HANDOFF_TILE_BUILD),$(HANDOFF_TILE_ENV))
 
 $(HANDOFF_UNIT)/lra_unit_%.sdc: $(HANDOFF_LOGS)/lra_unit.sum
-	$(call standalone_sdc,lra_unit,$(UNIT),$(UNIT_ENV))
+	$(call standalone_sdc,lra_unit,$(HANDOFF_UNIT_BUILD),$(HANDOFF_UNIT_ENV))
