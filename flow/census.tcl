@@ -27,6 +27,7 @@ set inserted_names {
   port {^input[0-9]+$ ^output[0-9]+$ ^_[0-9]+__port$}
   repair {^rebuffer[0-9]+$ ^max_length[0-9]+$ ^load_slew[0-9]+$}
   rebuilt {^remap[0-9]+$}
+  eco {^eco_}
 }
 
 # Repair buffers are grouped by the net that they split, first match wins.
@@ -72,7 +73,7 @@ proc short_name {master} {
 }
 
 # classes
-set classes {logic rebuilt tie flop gate clock hold port repair unclassified tap endcap fill decap tile sram}
+set classes {logic rebuilt tie flop gate clock hold port repair eco unclassified tap endcap fill decap tile sram}
 foreach class $classes {
   set count($class) 0
   set area($class) 0.0
@@ -300,6 +301,7 @@ set labels {
   hold {hold buffers}
   port {port buffers}
   repair {repair buffers}
+  eco {cells of an ECO patch}
   unclassified {unclassified}
 }
 set out [open $::env(CENSUS) w]

@@ -5,7 +5,7 @@ SAT_TILE := $(SAT)/lra_tile
 SAT_UNIT := $(SAT)/lra_unit
 SAT_TILE_BASE := $(SAT)/lra_tile_base
 SAT_ECO_SCRIPTS := eco/satfinite/eco_place.tcl eco/satfinite/eco_route.tcl eco/satfinite/splice_nets.py \
-  eco/satfinite/eco_finish.tcl
+  eco/satfinite/eco_changes.py eco/satfinite/eco_finish.tcl
 
 SAT_TILE_ENDPOINTS := u_output.row[11?]$$_DFF_P_/D u_output.row[12?]$$_DFF_P_/D u_output.row[?]$$_DFF_P_/D \
   u_output.row[1?]$$_DFF_P_/D
@@ -43,7 +43,7 @@ $(SAT_TILE)/patch.tcl: $(SAT_TILE)/patch.sum
 
 # placement, repair, routing with the other nets held, and the final files
 $(SAT_TILE)/eco.sum: FORCE | $(SAT_TILE)/patch.tcl
-	$(call content_sum,$(SAT_TILE)/patch.tcl $(TILE)/final.def $(TILE_KIT) $(SAT_ECO_SCRIPTS))
+	$(call content_sum,$(SAT_TILE)/patch.tcl $(TILE)/final.def $(TILE)/final.odb $(TILE_KIT) $(SAT_ECO_SCRIPTS))
 
 $(SAT_TILE)/final.odb: $(SAT_TILE)/eco.sum
 	$(SAT_TILE_ENV) CORNER=SS START_DEF=$(TILE)/final.def PATCH=$(SAT_TILE)/patch.tcl \
@@ -53,7 +53,9 @@ $(SAT_TILE)/final.odb: $(SAT_TILE)/eco.sum
 	@grep -E '^(held|round)' $(SAT_TILE)/eco_route.log
 	$(PYTHON) eco/satfinite/splice_nets.py --into $(SAT_TILE)/eco_placed.def --from $(SAT_TILE)/eco_routed_scratch.def \
 	  --nets $(SAT_TILE)/changed_nets.txt --out $(SAT_TILE)/eco_routed.def
-	$(SAT_TILE_ENV) $(call layout,eco/satfinite/eco_finish.tcl,$(SAT_TILE)/eco_finish.log)
+	$(PYTHON) eco/satfinite/eco_changes.py --base $(TILE)/final.def --eco $(SAT_TILE)/eco_routed.def \
+	  --nets $(SAT_TILE)/changed_nets.txt --out $(SAT_TILE)/changes.tcl
+	$(SAT_TILE_ENV) START_DB=$(TILE)/final.odb $(call layout,eco/satfinite/eco_finish.tcl,$(SAT_TILE)/eco_finish.log)
 	@cat $(SAT_TILE)/reports/final_summary.txt
 
 $(SAT_TILE)/gds.sum: FORCE | $(SAT_TILE)/final.odb
@@ -71,31 +73,20 @@ $(SAT_TILE)/views/lra_tile_%.lib: $(SAT_TILE)/views.sum
 	$(SAT_TILE_ENV) CORNER=$* STAGE=final $(call layout,flow/tile_views.tcl,$(SAT_TILE)/views_$*.log)
 
 $(SAT_TILE)/views.pass: $(foreach corner,SS TT FF,$(SAT_TILE)/views/lra_tile_$(corner).lib \
-  $(SAT_TILE_BASE)/views/lra_tile_$(corner).lib $(TILE_VIEWS)/lra_tile_$(corner).lib) eco/satfinite/compare_views.py
-	@echo "against the flow's views of the base"
-	-$(PYTHON) eco/satfinite/compare_views.py --base $(TILE_VIEWS) --eco $(SAT_TILE)/views --design lra_tile \
-	  | tee $(SAT_TILE)/views_compare_flow.txt
-	@echo "against the base's views made from its DEF"
-	set -o pipefail; $(PYTHON) eco/satfinite/compare_views.py --base $(SAT_TILE_BASE)/views --eco $(SAT_TILE)/views \
-	  --design lra_tile | tee $(SAT_TILE)/views_compare.txt
+  $(TILE_VIEWS)/lra_tile_$(corner).lib) eco/satfinite/compare_views.py
+	set -o pipefail; $(PYTHON) eco/satfinite/compare_views.py --base $(TILE_VIEWS) --eco $(SAT_TILE)/views --design lra_tile \
+	  | tee $(SAT_TILE)/views_compare.txt
 	touch $@
 
-# The base's views made again from its final DEF, as the ECO's are, since a
-# level read from DEF extracts a little differently from the flow's database.
+# the patch's endpoints in the base, timed by the same script, for the record
 $(SAT_TILE_BASE)/eco.sum: FORCE | $(TILE)/final.odb
-	$(call content_sum,$(TILE)/final.def $(TILE_KIT) eco/satfinite/eco_finish.tcl)
+	$(call content_sum,$(TILE)/final.odb $(TILE_KIT) eco/satfinite/eco_finish.tcl)
 
-$(SAT_TILE_BASE)/final.odb: $(SAT_TILE_BASE)/eco.sum
-	cp $(TILE)/final.def $(SAT_TILE_BASE)/eco_routed.def
+$(SAT_TILE_BASE)/reports/eco_endpoints.txt: $(SAT_TILE_BASE)/eco.sum
+	echo "# the base unchanged" > $(SAT_TILE_BASE)/changes.tcl
 	BUILD=$(SAT_TILE_BASE) SDC=$(TILE_SDC) SETTINGS=flow/tile_settings.tcl REPORT_PINS='$(SAT_TILE_ENDPOINTS)' \
-	  MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF= $(call layout,eco/satfinite/eco_finish.tcl,$(SAT_TILE_BASE)/eco_finish.log)
-
-$(SAT_TILE_BASE)/views.sum: FORCE | $(SAT_TILE_BASE)/final.odb
-	$(call content_sum,$(SAT_TILE_BASE)/final.odb $(SAT_TILE_BASE)/final.spef $(TILE_KIT) flow/tile_views.tcl)
-
-$(SAT_TILE_BASE)/views/lra_tile_%.lib: $(SAT_TILE_BASE)/views.sum
-	BUILD=$(SAT_TILE_BASE) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF= CORNER=$* STAGE=final \
-	  $(call layout,flow/tile_views.tcl,$(SAT_TILE_BASE)/views_$*.log)
+	  START_DB=$(TILE)/final.odb MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF= \
+	  $(call layout,eco/satfinite/eco_finish.tcl,$(SAT_TILE_BASE)/eco_finish.log)
 
 # The top takes the ECO tile's views and GDS. Its own patch is a delay cell
 # ahead of the core reset synchronizer, placed and timed with the sign-off
@@ -118,7 +109,7 @@ $(SAT_UNIT)/patch.tcl: $(SAT_UNIT)/patch.sum
 	$(PYTHON) eco/satfinite/unit_patch.py --netlist $(UNIT)/final.v --cell $(SAT_DELAY_CELL) --out $@
 
 $(SAT_UNIT)/eco.sum: FORCE | $(SAT_UNIT)/patch.tcl
-	$(call content_sum,$(SAT_UNIT)/patch.tcl $(UNIT)/final.def $(UNIT_KIT) $(SAT_ECO_SCRIPTS) sdc/lra_unit_func.sdc \
+	$(call content_sum,$(SAT_UNIT)/patch.tcl $(UNIT)/final.def $(UNIT)/final.odb $(UNIT_KIT) $(SAT_ECO_SCRIPTS) sdc/lra_unit_func.sdc \
 	  $(SAT_TILE_VIEWS)/lra_tile.lef $(foreach corner,SS TT FF,$(SAT_TILE_VIEWS)/lra_tile_$(corner).lib))
 
 $(SAT_UNIT)/final.odb: $(SAT_UNIT)/eco.sum
@@ -129,7 +120,10 @@ $(SAT_UNIT)/final.odb: $(SAT_UNIT)/eco.sum
 	@grep -E '^(held|round)' $(SAT_UNIT)/eco_route.log
 	$(PYTHON) eco/satfinite/splice_nets.py --into $(SAT_UNIT)/eco_placed.def --from $(SAT_UNIT)/eco_routed_scratch.def \
 	  --nets $(SAT_UNIT)/changed_nets.txt --out $(SAT_UNIT)/eco_routed.def
-	BUILD=$(SAT_UNIT) $(SAT_UNIT_ENV) $(call layout,eco/satfinite/eco_finish.tcl,$(SAT_UNIT)/eco_finish.log)
+	$(PYTHON) eco/satfinite/eco_changes.py --base $(UNIT)/final.def --eco $(SAT_UNIT)/eco_routed.def \
+	  --nets $(SAT_UNIT)/changed_nets.txt --out $(SAT_UNIT)/changes.tcl
+	BUILD=$(SAT_UNIT) $(SAT_UNIT_ENV) START_DB=$(UNIT)/final.odb \
+	  $(call layout,eco/satfinite/eco_finish.tcl,$(SAT_UNIT)/eco_finish.log)
 	@cat $(SAT_UNIT)/reports/final_summary.txt $(SAT_UNIT)/reports/eco_endpoints.txt
 
 $(SAT_UNIT)/gds.sum: FORCE | $(SAT_UNIT)/final.odb $(SAT_TILE)/final.gds
@@ -170,6 +164,8 @@ satfinite-checks: satfinite-sources $(SAT_TILE)/final.gds $(SAT_UNIT)/final.gds
 	scripts/slvt_share -limit $(SLVT_LIMIT) -macro 'fakeram*' $(SAT_UNIT)/final.def \
 	  lra_tile=$(SAT_TILE)/final.def || status=1; \
 	$(MAKE) -k check-flat-timing check-clock-flat check-idle-power stream-table power-reports $(SAT_FLAT) || status=1; \
+	$(MAKE) census-tile census-unit TILE=$(SAT_TILE) UNIT=$(SAT_UNIT) TILE_VIEWS=$(SAT_TILE_VIEWS) \
+	  UNIT_MACRO_LEFS="$(SAT_UNIT_MACRO_LEFS)" CENSUS_DIR=$(SAT)/census || status=1; \
 	exit $$status
 
 # sign-off of the ECO levels, tile first, since the top's run checks it
@@ -180,3 +176,13 @@ signoff-satfinite-tile: satfinite-sources satfinite-cases $(SAT_TILE)/synth.v $(
 signoff-satfinite-unit: satfinite-sources satfinite-cases $(SAT_UNIT)/final.gds
 	signoff run signoff/lra_unit_satfinite.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/lra_unit_satfinite.$(subst $(comma),-,$(ONLY)))
+
+# the synchronizer's endpoints in the base, timed with the sign-off constraints
+$(SAT_UNIT_BASE)/eco.sum: FORCE | $(UNIT)/final.odb
+	$(call content_sum,$(UNIT)/final.odb $(UNIT_KIT) eco/satfinite/eco_finish.tcl sdc/lra_unit_func.sdc)
+
+$(SAT_UNIT_BASE)/reports/eco_endpoints.txt: $(SAT_UNIT_BASE)/eco.sum
+	echo "# the base unchanged" > $(SAT_UNIT_BASE)/changes.tcl
+	BUILD=$(SAT_UNIT_BASE) $(SAT_UNIT_ENV) START_DB=$(UNIT)/final.odb MACRO_LEFS="$(UNIT_MACRO_LEFS)" \
+	  MACRO_LIBS_SS="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_SS.lib" MACRO_LIBS_FF="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_FF.lib" \
+	  $(call layout,eco/satfinite/eco_finish.tcl,$(SAT_UNIT_BASE)/eco_finish.log)

@@ -14,7 +14,89 @@ foreach corner $timing_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_def $build/eco_routed.def
+
+# The patched layout is the base's own database with the changes of the
+# routed DEF applied, because a level read back from DEF extracts with more
+# via resistance at its pins, some 3.5 ps more clock insertion on the tile.
+read_db $::env(START_DB)
+set block [ord::get_db_block]
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+proc eco_remove {name} {
+  odb::dbInst_destroy [find_inst $name]
+}
+proc eco_place {name master x y orient status} {
+  set cell [[ord::get_db] findMaster $master]
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $::block $cell $name]
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster $cell
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+proc eco_net {name pins} {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  foreach {inst pin} $pins {
+    set iterm [[find_inst $inst] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+}
+proc eco_wire {name paths} {
+  set net [find_net $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set tech [[ord::get_db] getTech]
+  foreach path $paths {
+    $encoder newPath [$tech findLayer [lindex $path 0]] ROUTED
+    foreach item [lrange $path 1 end] {
+      switch [lindex $item 0] {
+        point {
+          $encoder addPoint {*}[lrange $item 1 end]
+        }
+        rect {
+          $encoder addRect {*}[lrange $item 1 end]
+        }
+        via {
+          set via [$tech findVia [lindex $item 1]]
+          if {$via ne "NULL"} {
+            $encoder addTechVia $via
+          } else {
+            $encoder addVia [$::block findVia [lindex $item 1]]
+          }
+        }
+      }
+    }
+  }
+  $encoder end
+}
+source $build/changes.tcl
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
