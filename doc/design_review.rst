@@ -7,7 +7,9 @@ case, its severity, the fix that the specification now carries, and the test
 or run that covers it. Rows S1 to S3 come from a second review of the plan,
 held against the specification as it then stood. Rows R13 to R17 come from
 the review of the plan's clock gates for the top's own registers (release
-1.3), each with the planted fault that must fail.
+1.3), each with the planted fault that must fail. Rows R18 to R22 come from
+the review of the functional ECO of release 1.4, which carries the
+saturating output conversion into the layouts of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +181,71 @@ the review of the plan's clock gates for the top's own registers (release
      - register-by-register equivalence with release 1.2 (a copy with the
        first entry's gate without ``first_from_second`` fails on its 259
        registers)
+   * - R18
+     - The check that the rebuilt base equals release 1.3 compared each GDS
+       by checksum. The GDS writer stamps the time into the file, so two
+       rebuilds of an unchanged tile differ and the ECO stage stops on every
+       run. The checkout also held no reference checksums of release 1.3.
+     - serious
+     - Netlists and DEFs are compared by checksum, and each GDS by a digest
+       of its layout (cells, their sorted shapes and instances), which does
+       not see the time stamp or the order of the file. A layout XOR
+       against a release GDS runs where one is at hand. The reference
+       values come from a clean rebuild of commit 45145c4 and are committed
+       with the script that made them.
+     - ``make check-base-identity`` in the clean ``make signoff``, and
+       ``make check-base-identity-fault``, which must stop on a base with
+       one cell moved
+   * - R19
+     - The locked testbenches take each case by name from ``tests/cases``,
+       which stays at release 1.3. An ECO bench run then reads the old
+       expectations (``tile_high`` expects 24 words of 0x7F80 and 0xFF80)
+       and fails, and the ECO's own cases are never read. The unit bench
+       already has 12 runs, the most that sign-off takes, so no overflow
+       run can be added to it.
+     - serious
+     - The ECO's runs reach its generated cases by a relative ``+case``
+       path, and the changed model generates every case again. The unit's
+       overflow jobs go into the ECO's copies of ``extremes`` and
+       ``single``.
+     - the ECO's bench runs at both levels; the ``[[fault]]`` that reverses
+       the change fails an overflow case at each level
+   * - R20
+     - Flat skew is 97.1 ps against its limit of 100 ps. An incremental
+       route beside the tile's clock trunk can move clock wires, since the
+       router moves neighbouring wires and trunks whether they are FIXED or
+       dont_touch, and 3 ps more at the tile's registers breaks flat skew.
+       Both ECO sign-offs would still pass, because the frozen clock-tree
+       check compares cells and sinks but not wires, and the top's tree
+       cannot be balanced again.
+     - serious
+     - The ECO routes only the changed nets and holds every other net, the
+       clock nets included, as special wires. The flow stops before the top
+       when the ECO tile's clock latency differs from that of release 1.3
+       by more than 1 ps at any corner.
+     - the latency comparison in the tile's ECO stage (within 1 ps at SS,
+       TT and FF); the flat clock check of ``make satfinite-checks`` on the ECO
+       layouts
+   * - R21
+     - The frozen check started from the base's final database, which the
+       layout tool writes in a form that the sign-off timer cannot read, so
+       the check could not run.
+     - minor
+     - The frozen check starts from the base's final DEF.
+     - the frozen check of both ECO sign-offs, started from the base's
+       final DEF
+   * - R22
+     - Copying the fan-in cones of all 128 row register inputs also
+       replaces the 96 shift paths that do not change (only bits 127:112
+       and 15:0 load the result) and drops their hold buffers. The plan had
+       no repair after placement, while the tile's hold at FF is met by only
+       13.8 ps in release 1.3.
+     - minor
+     - The patch is the smallest that equivalence proves (a few gates, at
+       most the cones of the 16 result bits), followed by one round of
+       setup, hold and slew repair limited to the new cells and their nets.
+     - the frozen figures of the ECO sign-offs (cells added, removed and
+       moved); the sign-off timing of the ECO tile
    * - S1
      - core_rst_n falls alone while the router and the L2 side keep running.
        The gates drop fill_ready and res_valid at any phase of the clock, so
@@ -219,3 +286,11 @@ the review of the plan's clock gates for the top's own registers (release
      - The flat clock check times the outputs from the port at SS, TT and
        FF (``make check-clock-flat``), and ``make stream-table`` lists every
        stream port
+
+Recomputed in the review of release 1.4 and found to close: the changed RTL
+and model at the rounding carry, with a large L and with the saturated sum
+of either sign, the precedence of NaN and zero, the unchanged scan chains
+and abstract, recovery at SS with the delay cell added (``core_rst_n``
+arrives at most 300 ps into the 1,111-ps period), ``core_rst_n`` held
+inactive in shift, the depth of the tile's output conversion, and the lock
+check of an ECO configuration that includes its level's locked limits.

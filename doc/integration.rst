@@ -172,8 +172,13 @@ port-to-port path to ``res_valid`` and ``fill_ready``, whose two ends share
 the flat reference. At the reset synchronizers, its other ends, the flow
 is 25 ps more optimistic than sign-off, which on release 1.3 finds the
 removal of ``core_rst_n`` at the first synchronizer stage met by 0.2 ps at
-FF. A layout that moves that synchronizer must time it without the
-offset. The flow also repairs to hold margins of 15 ps (10 ps on the routed
+FF. Release 1.4 opens that margin with a delay cell on the branch of
+``core_rst_n`` to the core reset synchronizer, placed on the routed top and
+timed with the sign-off constraints. The flow keeps the offset, because
+release 1.3 must rebuild unchanged, so the next full layout of the top must
+time the reset synchronizers without it.
+
+The flow also repairs to hold margins of 15 ps (10 ps on the routed
 layout) and a setup margin of 10 ps (5 ps routed). With these margins the
 flow's final report of each level is clean. The figures of the release
 build are in the README.
@@ -651,8 +656,9 @@ Clock gates are ASAP7 integrated clock-gating cells behind the wrapper
 ``lra_clock_gate``, with ``test_mode`` on the test enable of each. The top
 holds eight root gates, ``u_tile_cg0`` to ``u_tile_cg7``, one in front of
 each tile's clock pin, placed in one row four rows above the ``core_clk``
-pin. Each tile holds 76 local gates on its stage groups and register files.
-The top's own registers are not gated.
+pin. Each tile holds 76 local gates on its stage groups and register files,
+and the top's own registers have gates of their own (Barreleye-LRA
+specification, section Clocks, resets and test).
 
 A root gate is open while a job is active, while the synchronized core reset
 is asserted and for four ``core_clk`` cycles after its release, so that a
@@ -688,6 +694,29 @@ The idle and full-load power reports of both levels, with the split by
 level, group and supply, are described in the Physical design document
 (Power) and built by ``make power-reports``. They count each SRAM at the
 assumed 3 mW in place of its typical view.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one rule of the tiles' output conversion. A finite row
+sum that overflows BF16 now leaves as the largest finite value of its sign
+(0x7F7F or 0xFF7F) in place of an infinity (Interface of lra_unit, section
+Result stream). No result word is then an infinity, so the results no
+longer carry an infinity into the vector unit's later sums. NaN results are
+unchanged. A token whose *u* overflows in the adapter lane still has a NaN
+*v*, and its result words in the set that uses that *u* are still 0x7FC0.
+
+The change is carried into the signed-off layouts of release 1.3 (commit
+45145c4) by an ECO. The ports, pins, abstract, port budgets, reset rules,
+clocks and power intent of both levels are those of release 1.3, and so are
+the tile's scan chains and clock tree. The tile's layout differs by a few
+gates at the row register inputs of the result bits, and its timing models
+are made again from the ECO layout. The ECO stage stops when the tile's
+clock latency differs from that of release 1.3 by more than 1 ps at any
+corner. The top's netlist is that of release 1.3 with one delay cell added
+on the branch of ``core_rst_n`` to the core reset synchronizer, and its GDS
+merges the GDS of the ECO tile. ``make handoff`` writes the views of
+release 1.4 from the ECO layouts of both levels.
 
 Estimates and model limits
 --------------------------

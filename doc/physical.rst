@@ -940,3 +940,43 @@ by level, with every tile on its own, by group, into internal, switching and
 leakage power, and by supply, and lists the SRAMs' model figures beside the
 assumed ones. The workload is simulated once for these reports and
 ``make check-idle-power``, which share its activity.
+
+ECO
+---
+
+Release 1.4 reaches the layouts by ECO. The base, the release 1.3 layout of
+both levels, is rebuilt by the unchanged flow, and ``make`` holds its final
+netlists and DEFs to committed checksums and its GDS files to committed
+layout digests before any ECO stage runs. Every ECO stage works on a copy
+under ``build/satfinite/`` and leaves the base's folders as they are.
+
+The tile's logical patch is made on the base netlist. The overflow arm of
+the result multiplexer has no net of its own there, so the patch generator
+simulates the cone of the row register inputs that load the result against
+the conversion rule and finds two existing nets whose AND is the overflow
+select. Two AND5 gates form the select for the batch bits (127:112) and the
+single-token bits (15:0), and 16 gates on the register inputs force the
+exponent's LSB low and the fraction high under it, 21 cells in all. No
+register, port, clock or gate is added, so the chains, the abstract and the
+top's netlist stay as they are.
+
+The new cells are placed with every start cell locked. The fill is lifted
+for the legalizer and comes back wherever no new cell stands. One round of
+setup, hold and slew repair then runs with every start cell and net under
+``dont_touch``. The router moves standing wires to make way, fixed or not,
+so the changed nets are routed in a scratch session in which every other
+net with wires, the clock nets included, is special wiring, and where a held
+signal net hems in a changed net's pin, that net is routed again too. The
+routed nets are spliced into the patched DEF, and the final database is the
+base's own with the patched DEF's cells, fill and wiring applied. A level
+read back from DEF extracts with more via resistance at the pins (3.5 ps
+more clock insertion on the tile) than the database that the router wrote.
+The stage writes the DEF, netlist, SPEF and GDS, and the tile's views are
+made again one corner a session. The abstract must equal the base's, and
+the clock insertion of each view must lie within 1 ps of the base's, or the
+build stops before the top.
+
+The top's ECO is a delay cell (HB2xp67) on the branch of ``core_rst_n``
+that reaches only the two stages of ``u_core_rst_sync``, placed, timed with
+the sign-off constraints and routed in the same way. The top takes the ECO
+tile's views and GDS.

@@ -8,8 +8,8 @@ one E8M0 scale for each block of 32 inputs, and A and B are the BF16 factors
 of a rank-16 adapter. The unit is one partition of the SoC, built in ASAP7
 for 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, in two levels: the top
 partition ``lra_unit`` and the tile ``lra_tile``, which is hardened once and
-placed eight times. Ports, registers and the fill order are in
-``doc/interface.rst``.
+placed eight times. Ports, registers and the fill order are specified in
+Interface of lra_unit.
 
 Operation
 ---------
@@ -151,16 +151,36 @@ Output conversion
 ~~~~~~~~~~~~~~~~~
 
 For each token the result is *s* = sat48(*acc*\ [*t*] + *v*\ [*t*]), read as
-*s* × 2^L and converted to BF16:
+*s* × 2^L and converted to BF16. The eight most significant bits of
+\|\ *s*\ \| are kept, with round to nearest even on the rest, and a carry
+out of the rounding raises the exponent by one. With *p* the position of
+the leading one after rounding, the biased exponent is *E* = *p* + L + 127.
+The first row of the table that applies gives the result, so NaN takes
+precedence over every other case. There are no subnormal results.
 
-* NaN when the entry's flag or *v*\ [*t*]'s flag is set: 0x7FC0.
-* *s* = 0: +0 (0x0000).
-* Otherwise the eight most significant bits of \|\ *s*\ \| are kept, with
-  round to nearest even on the rest. If rounding carries out, the exponent
-  rises by one. With *p* the position of the leading one after rounding,
-  the biased exponent is *p* + L + 127. At 255 or more the result is an
-  infinity of the sign; at 0 or less it is a zero of the sign. There are no
-  subnormal results.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Result
+   * - the entry's flag or *v*\ [*t*]'s flag is set
+     - 0x7FC0
+   * - *s* = 0
+     - +0 (0x0000)
+   * - *E* ≤ 0
+     - zero of the sign (0x0000, 0x8000)
+   * - *E* ≥ 255, release 1.4
+     - largest finite value of the sign (0x7F7F, 0xFF7F)
+   * - *E* ≥ 255, release 1.3
+     - infinity of the sign (0x7F80, 0xFF80)
+   * - otherwise
+     - the sign, *E* and the seven bits below the leading one
+
+Release 1.4 differs from release 1.3 in the overflow row alone. The rounding
+of *u* to BF16 at the set boundary (section Adapter) is the same in both
+releases and still gives an infinity on overflow, which makes the token's
+*v* NaN.
 
 Adapter program
 ---------------

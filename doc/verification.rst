@@ -419,6 +419,94 @@ adapter credits behind a gate that closes with the last U word
 store's slice gates with the per-pair select removed
 (``u_store_slice_no_select.patch``, the workload misses at result beat 0).
 
+Saturating output conversion (release 1.4)
+------------------------------------------
+
+Release 1.4 runs the locked testbenches unchanged. The ECO's case generator
+runs the reference model with the changed overflow rule and writes every
+case of both levels again into the ECO's own cases, and each ECO bench run
+reaches its case there by a relative ``+case`` path (design review R19).
+``tests/cases`` keeps the cases of release 1.3, so ``make test`` still
+checks the base. In the ECO's cases ``tile_high`` expects 0x7F7F and 0xFF7F
+where release 1.3 expects 0x7F80 and 0xFF80.
+
+The directed overflow rows below are run with sums of both signs. *E* is
+the biased exponent of the specification, section Output conversion.
+
+.. list-table:: Directed overflow rows
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Row
+     - Release 1.4
+     - Release 1.3
+   * - *E* = 254 after rounding, no carry
+     - the normal value of *E* = 254
+     - the same
+   * - *E* = 254 before rounding, with the carry into 255
+     - 0x7F7F, 0xFF7F
+     - 0x7F80, 0xFF80
+   * - *E* = 255 exactly
+     - 0x7F7F, 0xFF7F
+     - 0x7F80, 0xFF80
+   * - *E* far above 255 through a large L
+     - 0x7F7F, 0xFF7F
+     - 0x7F80, 0xFF80
+   * - the saturated 48-bit sum (2^47 − 1 and −2^47) with *E* of 255 or
+       more
+     - 0x7F7F, 0xFF7F
+     - 0x7F80, 0xFF80
+   * - a NaN entry with an overflowing sum
+     - 0x7FC0
+     - 0x7FC0
+   * - a token whose *u* overflows (adapter on)
+     - ``ax_data`` 0x7F80 or 0xFF80, the token's results 0x7FC0
+     - the same
+
+The tile bench takes one new run, ``tile_overflow`` (single-token mode,
+L = 100, tile 6). Its first set holds 24 directed rows, among them *E* = 253
+with a carry that stays finite, the sum of the row and *v* tying, carrying,
+saturating and cancelling, and a zero and an ordinary row for control. Its
+second set repeats the rows with a *u* that rounds to an infinity, so that
+every row is NaN. In batch mode the block shifts keep a tile's sums below
+about 2^21, so the 254/255 boundary and the saturated sum are reached in
+batch mode at the unit level only. The tile's batch rows (*E* up to 397, and
+a weight scale of 255 with overflowing sums) go into the ECO copy of
+``tile_high``, and ``tile_fp`` keeps its batch case of an overflowing *u*.
+The unit bench already has 12 runs, the most that sign-off takes, so its
+overflow jobs go into the ECO's copies of ``extremes`` (batch mode, jobs 8
+and 9) and ``single`` (single-token mode, jobs 1 and 2), and every unit run
+reads the ECO's cases. Each ECO sign-off configuration has a ``[[fault]]``
+that reverses the change, so that the overflow arm gives the infinity
+again. It fails ``tile_overflow`` at the tile and ``extremes`` at the unit.
+The case generator also checks that every result that changed between the
+releases is a release 1.3 infinity that became the largest finite value,
+and that release 1.3's model still gives the committed cases.
+
+Sign-off of the ECO tile proves its final netlist equal to the patched RTL
+synthesized again by the flow's synthesis script, and equal to the patched
+RTL itself. ``make satfinite-checks`` runs the project's own checks again
+on the ECO layouts of both levels, with the ECO's netlists, parasitics and
+cases:
+
+* flat timing across the hierarchy and flat clock insertion and skew, with
+  the stream outputs timed from the port;
+* the stream ports' registers, cells and wires;
+* the scan shift through every chain, whose order the ECO leaves as the
+  base's placement stitched it;
+* the four-state reset simulation of the patched RTL and of the ECO
+  netlists;
+* the SLVT share;
+* the full-load and idle power.
+
+In ``make signoff``, ``make check-base-identity`` compares the rebuilt base
+with release 1.3 before the ECO stages start.
+``make check-base-identity-fault`` runs the same comparison on a base with
+one cell moved, where it must stop (design review R18). The tile's ECO
+stage compares the ECO tile's clock latency with that of release 1.3 at SS,
+TT and FF and stops at a difference over 1 ps (R20). The frozen check of
+both ECO sign-offs starts from the base's final DEF (R21).
+
 Not covered here
 ----------------
 
