@@ -713,7 +713,10 @@ the tile's scan chains and clock tree. The tile's layout differs by a few
 gates at the row register inputs of the result bits, and its timing models
 are made again from the ECO layout. The ECO stage stops when the tile's
 clock latency differs from that of release 1.3 by more than 1 ps at any
-corner. The top's netlist is that of release 1.3 with one delay cell added
+corner. In the clean ``make signoff`` of commit 5372117 the ECO tile's
+abstract equals release 1.3's and its clock insertion lies within 0.06 ps
+of it at every corner, and the hand-off views of both levels carry release
+1.3's insertion (top 297.9 to 413.2 ps at SS). The top's netlist is that of release 1.3 with one delay cell added
 on the branch of ``core_rst_n`` to the core reset synchronizer, and its GDS
 merges the GDS of the ECO tile. ``make handoff`` writes the views of
 release 1.4 from the ECO layouts of both levels.
