@@ -72,3 +72,10 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-26 05:55,lra_unit,signoff,0.0741,0.000,0.0002,0,0,135112.0,56.0,make signoff on a clean clone of 45145c4: SIGNOFF PASS with --record (30 checks); hold figure is the reset removal at the core reset synchronizer (+11.6 ps register hold); 89.19 mW full load and 3.12 mW idle
 2026-12-26 06:15,lra_tile,release,0.0694,0.000,0.0138,0,0,6739.0,65.9,signoff run --release on the clean build of 45145c4: SIGNOFF PASS (29 checks)
 2026-12-26 07:12,lra_unit,release,0.0741,0.000,0.0002,0,0,135112.0,56.0,signoff run --release on the clean build of 45145c4: SIGNOFF PASS (31 checks)
+2026-12-26 08:20,lra_tile,eco,0.0569,0.000,0.0149,0,0,6739.0,65.9,release 1.4 tile ECO on a copy of the release 1.3 build with the final database read from the patched DEF: 21 cells; clock insertion of the views 3.5 to 3.6 ps over release 1.3's; flow's final report
+2026-12-26 08:44,lra_tile,eco,0.0579,0.000,0.0151,0,0,6739.0,65.9,release 1.4 tile ECO with the patched DEF's changes applied to the base's own database: views within 0.06 ps of release 1.3's and LEF equal; flow's final report
+2026-12-26 08:44,lra_unit,eco,0.0463,0.000,0.0116,0,0,135112.0,56.0,release 1.4 top ECO: delay cell ahead of u_core_rst_sync; removal at FF +39.8 ps by the layout's timer with the sign-off constraints (+7.2 in the base); flow's final report
+2026-12-26 10:37,lra_tile,signoff,0.0693,0.000,0.0138,0,0,6739.0,65.9,make signoff on a clean clone of 5372117: lra_tile_satfinite SIGNOFF PASS with --record (29 checks); frozen 21 added 0 removed 0 moved 43 nets rerouted
+2026-12-26 10:37,lra_unit,signoff,0.0741,0.000,0.0116,0,0,135112.0,56.0,make signoff on a clean clone of 5372117: lra_unit_satfinite SIGNOFF PASS with --record (31 checks); removal at u_core_rst_sync +32.3 ps at FF; 89.20 mW full load and 3.12 mW idle
+2026-12-26 10:51,lra_tile,release,0.0693,0.000,0.0138,0,0,6739.0,65.9,signoff run --release on the clean build of 5372117: lra_tile_satfinite SIGNOFF PASS (30 checks)
+2026-12-26 11:52,lra_unit,release,0.0741,0.000,0.0116,0,0,135112.0,56.0,signoff run --release on the clean build of 5372117: lra_unit_satfinite SIGNOFF PASS (32 checks)

@@ -11,6 +11,18 @@ lra_tile,setup_slack_ns,0.069353
 lra_tile,synth_cells,20699
 lra_tile,timed_endpoints,29342
 lra_tile,wire_length_um,112030
+lra_tile_satfinite,cell_area_um2,4415.12
+lra_tile_satfinite,core_area_um2,6739.02
+lra_tile_satfinite,die_area_um2,7121.02
+lra_tile_satfinite,excepted_endpoints,0
+lra_tile_satfinite,exceptions,4
+lra_tile_satfinite,hold_slack_ns,0.013821
+lra_tile_satfinite,period_ns,1.111
+lra_tile_satfinite,power_mw,6.18688
+lra_tile_satfinite,setup_slack_ns,0.069347
+lra_tile_satfinite,synth_cells,20707
+lra_tile_satfinite,timed_endpoints,29342
+lra_tile_satfinite,wire_length_um,112150
 lra_unit,bench_lanes,32
 lra_unit,bench_products_per_cycle,256.578
 lra_unit,bench_workload_end_ns,129330
@@ -29,3 +41,21 @@ lra_unit,setup_slack_ns,0.074091
 lra_unit,synth_cells,27045
 lra_unit,timed_endpoints,40144
 lra_unit,wire_length_um,1.20386e+06
+lra_unit_satfinite,bench_lanes,32
+lra_unit_satfinite,bench_products_per_cycle,256.578
+lra_unit_satfinite,bench_workload_end_ns,129330
+lra_unit_satfinite,bench_workload_start_ns,19409.4
+lra_unit_satfinite,cell_area_um2,6204.29
+lra_unit_satfinite,core_area_um2,135112
+lra_unit_satfinite,die_area_um2,136950
+lra_unit_satfinite,excepted_endpoints,192
+lra_unit_satfinite,exceptions,13
+lra_unit_satfinite,hold_slack_ns,0.011556
+lra_unit_satfinite,max_delays_ns,1.111
+lra_unit_satfinite,period_ns,1.111
+lra_unit_satfinite,power_mw,125.828
+lra_unit_satfinite,products_per_lane_cycle,8.01806
+lra_unit_satfinite,setup_slack_ns,0.074091
+lra_unit_satfinite,synth_cells,27045
+lra_unit_satfinite,timed_endpoints,40144
+lra_unit_satfinite,wire_length_um,1.20387e+06
