@@ -157,8 +157,9 @@ hold +15.1 ps, top setup +16.3 ps and hold +11.6 ps.
 - The identity check's layout XOR of the top was seen to come out empty on
   two equal builds, not seen to catch a difference; the digest's change
   on a moved shape was shown on the tile.
-- Flat hold at the results is +9.8 ps and at `res_valid` +9.0 ps, below
-  the 15 ps aimed at (+18.0 and +8.2 ps in release 1.2). Flat timing's
+- Flat hold at the results is +9.7 ps and at `res_valid` +8.9 ps in
+  release 1.4 (+9.8 and +9.0 ps in release 1.3), below the 15 ps aimed at
+  (+18.0 and +8.2 ps in release 1.2). Flat timing's
   reference now comes 41.9 ps after the top's own mean at SS and 34.8 ps at
   FF, and the flow's offsets of 30 and 25 ps were kept from release 1.2,
   so the route stage's count of stream delay cells leaves less hold flat
@@ -168,7 +169,7 @@ hold +15.1 ps, top setup +16.3 ps and hold +11.6 ps.
   needs, and the tiles' latest branch sets the rest.
 - The top carries 8,310 hold buffers (3,063 in release 1.2), most of them
   between registers behind different clock gates, and the flat design
-  has 236,109 placed cells, 891 under the 237,000 aimed at.
+  has 236,278 placed cells, 722 under the 237,000 aimed at.
 - The spine arms' job gates stand beside their registers, not in the root
   row that the plan gave them, because there they made the tiles' latest
   clock pin 39 ps later (run record).
