@@ -42,9 +42,7 @@ include flow/tile.mk
 include flow/checks.mk
 include flow/assertions.mk
 include flow/census.mk
-include eco/satfinite/sources.mk
-include eco/satfinite/identity.mk
-include eco/satfinite/eco.mk
+include eco/eco.mk
 include flow/handoff.mk
 include flow/stream.mk
 
@@ -70,36 +68,29 @@ lint:
 
 # sign-off
 .PHONY: test signoff
-test: model-check satfinite-model-check check-assertions
+test: model-check check-assertions
 	signoff lock
 	@status=0; \
 	for level in lra_tile lra_unit; do \
 	  if [ -e tb/$${level}_tb.sv ]; then \
-	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || status=1; \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || status=1; \
 	  else \
 	    echo "$$level: no bench yet"; \
 	  fi; \
 	done; \
-	$(MAKE) satfinite-bench || status=1; \
 	exit $$status
 
 # The tile must pass its own run first, since the top's run checks it.
 # SIGNOFF_FLAGS passes --record or --release to both whole runs.
 SIGNOFF_FLAGS ?=
 
-# release 1.4: the base rebuilt and held to release 1.3, then the ECO of
-# both levels, their sign-off and the own checks on the ECO layouts
 signoff:
-	$(MAKE) finish-tile views-tile finish-unit
-	$(MAKE) satfinite-sources satfinite-cases
-	$(MAKE) signoff-satfinite-tile
-	$(MAKE) signoff-satfinite-unit
-	$(MAKE) satfinite-checks
-
-# release 1.3, the base of the ECO
-.PHONY: signoff-base
-signoff-base:
 	$(MAKE) finish-tile views-tile signoff-tile
 	$(MAKE) finish-unit signoff-unit
 	status=0; $(MAKE) -k checks CHECK_STAGE=final XCHECK_STAGE=final || status=1; \
 	  $(MAKE) power-reports || status=1; $(MAKE) stream-table || status=1; exit $$status
+
+# The overflow rule reversed to an infinity must fail the tile's overflow run.
+.PHONY: check-overflow-fault
+check-overflow-fault:
+	signoff run signoff/lra_tile.toml --only faults -v -j $(THREADS) --out $(BUILD)/signoff/lra_tile.faults

@@ -37,7 +37,8 @@
       "+case=tile_fp +gaps=1 +seed=5",
       "+case=tile_fp_nan",
       "+case=tile_round",
-      "+case=tile_high"
+      "+case=tile_high",
+      "+case=tile_overflow"
     ]
   },
   "spec": "doc/specification.rst",

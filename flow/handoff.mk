@@ -4,10 +4,9 @@ HANDOFF_UNIT := $(HANDOFF)/lra_unit
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := SS TT FF
 
-# release 1.4: the layouts of the ECO on both levels, the top with the ECO
-# tile's views
-HANDOFF_TILE_BUILD := $(SAT_TILE)
-HANDOFF_UNIT_BUILD := $(SAT_UNIT)
+# the final layouts of both levels, the top with the tile's views
+HANDOFF_TILE_BUILD := $(TILE)
+HANDOFF_UNIT_BUILD := $(UNIT)
 HANDOFF_TILE_ENV := BUILD=$(HANDOFF_TILE_BUILD) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS_SS= MACRO_LIBS_TT= MACRO_LIBS_FF=
 HANDOFF_UNIT_ENV := BUILD=$(HANDOFF_UNIT_BUILD) SDC=$(UNIT_SDC) CORNER=SS \
   MACRO_LEFS="$(UNIT_SRAM_LEFS) $(HANDOFF_TILE_BUILD)/views/lra_tile.lef" \
@@ -29,7 +28,7 @@ define copy_view
 	cp $(1) $@
 endef
 
-# the tile as the ECO wrote it, views included
+# the tile as the flow wrote it, views included
 $(HANDOFF_TILE)/lra_tile.gds: $(HANDOFF_TILE_BUILD)/final.gds
 	$(call copy_view,$<)
 
@@ -46,7 +45,7 @@ $(HANDOFF_TILE)/lra_tile_%.lib: $(HANDOFF_TILE_BUILD)/views/lra_tile_%.lib
 $(HANDOFF_TILE)/lra_tile.lef: $(HANDOFF_TILE_BUILD)/views/lra_tile_SS.lib
 	$(call copy_view,$(HANDOFF_TILE_BUILD)/views/lra_tile.lef)
 
-# the top as the ECO wrote it, with the eight tiles' layouts merged into its GDS
+# the top as the flow wrote it, with the eight tiles' layouts merged into its GDS
 $(HANDOFF_UNIT)/lra_unit.gds: $(HANDOFF_UNIT_BUILD)/final.gds
 	$(call copy_view,$<)
 

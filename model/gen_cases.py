@@ -215,7 +215,7 @@ def far_shift_job():
 def extremes_case():
     return [maximum_products_job(), nan_job(), saturation_job(), overflow_job(),
             flush_job(), window_edge_job(306, -256), window_edge_job(307, 255),
-            far_shift_job()]
+            far_shift_job(), overflow_batch_job(), far_batch_job()]
 
 
 # adapter corner cases, built around the two ranks of one tile
@@ -724,6 +724,238 @@ def high_rows():
     return weights, weight_scales, activations, activation_scales
 
 
+# directed overflow rows at L = 100, where a leading one at 2^27 has biased exponent 254
+
+OVERFLOW_LSB_EXP = 100
+OVERFLOW_TILE = 6
+STORE_RANK = 2 * OVERFLOW_TILE
+V_RANK = 2 * OVERFLOW_TILE + 1
+V_RANK_U_EXP = 40
+
+# term blocks carry one bit of each token's row sum, the last two blocks the adapter inputs
+TERM_BLOCKS = 30
+NAN_BLOCK = TERM_BLOCKS - 1
+TERM_SCALE = 200
+V_INPUT = 32 * TERM_BLOCKS
+STORE_INPUTS = (32 * (TERM_BLOCKS + 1), 32 * (TERM_BLOCKS + 1) + 1)
+
+FP4_CODES = {1: 0x1, 2: 0x2, 3: 0x3, 4: 0x4, 6: 0x5, 8: 0x6, 12: 0x7}
+
+BATCH_ROWS = [
+    # (v of every token, NaN block, (condition, row sum) of tokens 0 to 7); token 7's u overflows
+    (0, False, [("254", 2**27 + 2**26 + 5), ("254", 2**28 - 2**19 - 1), ("254 carry", 2**28 - 2**19),
+                ("254 carry", 2**28 - 1), ("254", -(2**28 - 2**19 - 1)), ("254 carry", -(2**28 - 2**19)),
+                ("254 carry", -(2**28 - 1)), ("u overflow", 2**28 - 1)]),
+    (0, False, [("255", 2**28), ("255 carry", 2**29 - 1), ("255", 2**28 + 2**22 + 3), ("255", -(2**28)),
+                ("255 carry", -(2**29 - 1)), ("255", -(2**28 + 2**22 + 3)), ("zero", 0),
+                ("u overflow", 2**29 - 1)]),
+    (0, False, [("above", 2**40 + 2**33 + 1), ("above", -(2**40 + 2**33 + 1)), ("saturated", 2**47 + 2**46),
+                ("saturated", -(2**47 + 2**46)), ("above", 2**47 - 2**39), ("above", -(2**47)),
+                ("above", 2**46), ("u overflow", 2**47 + 2**46)]),
+    (0, True, [("NaN", 2**28 - 2**19), ("NaN", 2**29 - 2**20), ("NaN", 2**47 + 2**46), ("NaN", -(2**47 + 2**46)),
+               ("NaN", -(2**28 - 2**19)), ("NaN", 2**40 + 2**30), ("NaN", 2**28), ("u overflow", 2**28)]),
+    (1, False, [("254 carry", 2**28 - 2**19 - 1), ("254", 2**28 - 2**19 - 2), ("254 carry", -(2**28 - 2**19) - 1),
+                ("254", -(2**28 - 2**19)), ("255", 2**28 - 1), ("zero", -1), ("below", 0),
+                ("u overflow", 2**28 - 2**19 - 1)]),
+    (2**46, False, [("saturated", 2**46), ("saturated", 2**47 + 2**46), ("above", 2**46 - 2**40), ("zero", -(2**46)),
+                    ("above", -(2**47)), ("above", 0), ("above", 2**45), ("u overflow", 2**46)]),
+    (-(2**46), False, [("saturated", -(2**46 + 2**45)), ("saturated", -(2**47)), ("zero", 2**46),
+                       ("above", 2**47 + 2**46), ("above", 0), ("above", -(2**45)), ("above", 2**45 + 1),
+                       ("u overflow", -(2**46))]),
+    (0, False, [("below", 2**20 + 7), ("below", -(2**20 + 7)), ("below", 2**26 + 1), ("below", 1), ("below", -1),
+                ("253 carry", 2**27 - 1), ("253 carry", -(2**27 - 2**18)), ("u overflow", 5)]),
+]
+
+SINGLE_ROWS = [
+    # (v, NaN block, condition, row sum); every row of the second set has an overflowing u
+    (0, False, "254", 2**27 + 2**26 + 5),
+    (0, False, "254", 2**28 - 2**19 - 1),
+    (0, False, "254 carry", 2**28 - 2**19),
+    (0, False, "254 carry", 2**28 - 1),
+    (0, False, "254", -(2**28 - 2**19 - 1)),
+    (0, False, "254 carry", -(2**28 - 2**19)),
+    (0, False, "254 carry", -(2**28 - 1)),
+    (0, False, "253 carry", 2**27 - 1),
+    (0, False, "255", 2**28),
+    (0, False, "255", -(2**28)),
+    (0, False, "255 carry", 2**29 - 1),
+    (0, False, "255", -(2**28 + 2**22 + 3)),
+    (0, False, "above", 2**40 + 2**33 + 1),
+    (0, False, "above", -(2**47)),
+    (0, False, "saturated", 2**47 + 2**46),
+    (0, False, "saturated", -(2**47 + 2**46)),
+    (1, False, "254 carry", 2**28 - 2**19 - 1),
+    (2**46, False, "saturated", 2**46),
+    (-(2**46), False, "saturated", -(2**46 + 2**45)),
+    (2**46, False, "zero", -(2**46)),
+    (0, True, "NaN", 2**47 + 2**46),
+    (0, True, "NaN", -(2**28 - 1)),
+    (0, False, "zero", 0),
+    (0, False, "below", 2**20 + 7),
+]
+
+# far above at L = 255: every block shifts by -11, and a token's two lanes carry 1 and 112 units
+FAR_ROWS = [
+    (0, False, [("above", 1), ("above", -1), ("above", 384), ("above", -384), ("above", 43008), ("above", -43008),
+             ("zero", 0), ("above", 7)]),
+    (0, True, [("NaN", 1), ("NaN", -1), ("NaN", 40000), ("NaN", -40000), ("NaN", 384), ("NaN", -7), ("NaN", 3),
+               ("NaN", 2)]),
+]
+FAR_SINGLE_ROWS = [(0, nan, [(label, value)]) for nan, label, value in [
+    (False, "above", 1), (False, "above", -1), (False, "above", 43008), (False, "above", -43008),
+    (False, "above", 7), (False, "zero", 0), (True, "NaN", 40000), (True, "NaN", -1)]]
+
+
+def bits(value):
+    return {position for position in range(abs(value).bit_length()) if abs(value) >> position & 1}
+
+
+def window_shift_scale(position, lsb_exp, activation_scale):
+    scale = position + 264 + lsb_exp - activation_scale
+    assert 0 <= scale <= 254, position
+    return scale
+
+
+def bf16_power(value):
+    exponent = abs(value).bit_length() - 1
+    assert abs(value) == 1 << exponent
+    return (0x8000 if value < 0 else 0) | ((exponent + 127) << 7)
+
+
+def term_job(rng, rows, sets, single, overflow_tokens):
+    """Job at L = 100 whose row y sums exactly to rows[y]'s values; rows[y] is
+    (v, nan, [(condition, value)] per token), or None for a random row. Token t's
+    bit p of a row is an FP4 code in lane t of the block that the row shifts
+    by p. overflow_tokens lists the (set, token) whose u rounds to infinity."""
+    tokens = 1 if single else lm.TOKENS
+    groups, rest = divmod(len(rows), lm.TILES)
+    assert rest == 0
+    job = random_job(rng, sets, groups, single=single, lsb_exp=OVERFLOW_LSB_EXP)
+    weights = job.weights.reshape(len(rows), lm.BLOCKS, lm.BLOCK_SIZE)
+    weights[:, :, :tokens] = 0
+    weights[:, TERM_BLOCKS:, :lm.TOKENS] = 0
+    job.b[:, V_RANK] = 0
+
+    for row, spec in enumerate(rows):
+        if spec is None:
+            spec = (0, False, [(None, int(value)) for value in rng.integers(-2**24, 2**24, tokens)])
+        v, nan, entries = spec
+        positions = sorted(set().union(*(bits(value) for _, value in entries)))
+        assert len(positions) <= NAN_BLOCK, row
+        for block, position in enumerate(positions):
+            job.weight_scales[row, block] = window_shift_scale(position, OVERFLOW_LSB_EXP, TERM_SCALE)
+            for token, (_, value) in enumerate(entries):
+                if abs(value) >> position & 1:
+                    weights[row, block, token] = 0x9 if value < 0 else 0x1
+        if nan:
+            job.weight_scales[row, NAN_BLOCK] = 255
+        if v:
+            job.b[row, V_RANK] = bf16_power(v << (OVERFLOW_LSB_EXP - V_RANK_U_EXP))
+    job.weights = weights.reshape(len(rows), lm.INPUTS)
+
+    job.activations[:] = 0
+    for block in range(TERM_BLOCKS):
+        job.activations[:, np.arange(tokens), 32 * block + np.arange(tokens)] = 0x01
+    job.activation_scales[:, :tokens, :TERM_BLOCKS] = TERM_SCALE
+    job.activation_scales[:, :tokens, TERM_BLOCKS:] = 127
+
+    # u = 2^40 in V_RANK for every token, and 0x7F7F + 2^119 = 0x7F7F8000 in
+    # STORE_RANK for the listed tokens, which rounds up to an infinity in BF16
+    job.a[:] = 0
+    job.a[V_RANK, V_INPUT:V_INPUT + lm.TOKENS] = bf16(2.0**V_RANK_U_EXP)
+    job.a[STORE_RANK, STORE_INPUTS[0]] = 0x7F7F
+    job.a[STORE_RANK, STORE_INPUTS[1]] = bf16(2.0**119)
+    job.activations[:, np.arange(tokens), V_INPUT + np.arange(tokens)] = ONE
+    for set_index, token in overflow_tokens:
+        job.activations[set_index, token, list(STORE_INPUTS)] = ONE
+    return job
+
+
+def far_job(rng, rows, single):
+    """Adapter-off job at L = 255, where every block shifts by -11; rows as for term_job, without v."""
+    tokens = 1 if single else lm.TOKENS
+    job = random_job(rng, 1, len(rows) // lm.TILES, single=single, adapter=False, lsb_exp=FAR_LSB_EXP)
+    weights = job.weights.reshape(len(rows), lm.BLOCKS, lm.BLOCK_SIZE)
+    weights[:, :, :2 * tokens] = 0
+    job.weight_scales[:] = 254
+    for row, (_, nan, entries) in enumerate(rows):
+        for token, (_, value) in enumerate(entries):
+            sign = 0x8 if value < 0 else 0
+            for lane, count in zip((2 * token + 1, 2 * token), divmod(abs(value), 112)):
+                for block in range(lm.BLOCKS):
+                    digit = max(units for units in FP4_CODES if units <= count) if count else 0
+                    weights[row, block, lane] = FP4_CODES[digit] | sign if digit else 0
+                    count -= digit
+                assert count == 0, (row, token, value)
+        if nan:
+            job.weight_scales[row, lm.BLOCKS - 1] = 255
+    job.weights = weights.reshape(len(rows), lm.INPUTS)
+
+    job.activations[:] = 0
+    for block in range(lm.BLOCKS):
+        job.activations[0, np.arange(tokens), 32 * block + 2 * np.arange(tokens)] = 0x48
+        job.activations[0, np.arange(tokens), 32 * block + 2 * np.arange(tokens) + 1] = 0x7E
+    job.activation_scales[0, :tokens] = 254
+    return job
+
+
+def overflow_batch_job():
+    return term_job(np.random.default_rng(701), BATCH_ROWS, 1, False, [(0, lm.TOKENS - 1)])
+
+
+def single_rows():
+    return [(v, nan, [(label, value)]) for v, nan, label, value in SINGLE_ROWS]
+
+
+def overflow_single_job():
+    return term_job(np.random.default_rng(702), single_rows(), 2, True, [(1, 0)])
+
+
+def tile_specs():
+    """SINGLE_ROWS in the rows of OVERFLOW_TILE, one row group each."""
+    rows = [None] * (lm.TILES * len(SINGLE_ROWS))
+    rows[OVERFLOW_TILE::lm.TILES] = single_rows()
+    return rows
+
+
+def overflow_tile_job():
+    return term_job(np.random.default_rng(703), tile_specs(), 2, True, [(1, 0)])
+
+
+def far_batch_job():
+    random_rows = [(0, False, [(None, int(value)) for value in row])
+                   for row in np.random.default_rng(704).integers(-40000, 40000, (6, lm.TOKENS))]
+    return far_job(np.random.default_rng(705), FAR_ROWS + random_rows, False)
+
+
+def far_single_job():
+    return far_job(np.random.default_rng(706), FAR_SINGLE_ROWS, True)
+
+
+def far_tile_rows():
+    """The directed rows of far_batch_job as adapter-off tile rows, each with its own activations."""
+    job = far_batch_job()
+    count = len(FAR_ROWS)
+    activations = np.repeat(job.activations[0][None], count, axis=0)
+    scales = np.repeat(job.activation_scales[0][None], count, axis=0)
+    return job.weights[:count], job.weight_scales[:count], activations, scales
+
+
+def high_case_rows():
+    return tuple(np.concatenate([base, extra]) for base, extra in zip(high_rows(), far_tile_rows()))
+
+
+def directed_jobs():
+    """(case, job, row specs, single) of every directed overflow job."""
+    return [
+        ("tile_overflow", overflow_tile_job(), tile_specs(), True),
+        ("extremes", overflow_batch_job(), BATCH_ROWS, False),
+        ("extremes", far_batch_job(), FAR_ROWS, False),
+        ("single", overflow_single_job(), single_rows(), True),
+        ("single", far_single_job(), FAR_SINGLE_ROWS, True),
+    ]
+
+
 # writers
 
 def write(path, lines):
@@ -774,7 +1006,8 @@ def tile_cases():
         "tile_fp_nan": lambda: (lm.tile_stream(nan_b_job(), NAN_TILE)
                                 + lm.tile_stream(nan_a_job(), NAN_TILE)),
         "tile_round": lambda: lm.tile_rows_stream(*round_rows(), ROUND_LSB_EXP),
-        "tile_high": lambda: lm.tile_rows_stream(*high_rows(), HIGH_LSB_EXP),
+        "tile_high": lambda: lm.tile_rows_stream(*high_case_rows(), HIGH_LSB_EXP),
+        "tile_overflow": lambda: lm.tile_stream(overflow_tile_job(), OVERFLOW_TILE),
     }
 
 
@@ -783,7 +1016,8 @@ def unit_cases():
         "small": lambda: [random_job(np.random.default_rng(101), 1, 1),
                           random_job(np.random.default_rng(102), 2, 6),
                           random_job(np.random.default_rng(103), 1, 64, adapter=False)],
-        "single": lambda: [random_job(np.random.default_rng(104), 2, 3, single=True)],
+        "single": lambda: [random_job(np.random.default_rng(104), 2, 3, single=True),
+                           overflow_single_job(), far_single_job()],
         "extremes": extremes_case,
         "adapter_fp": adapter_fp_case,
         "pressure": lambda: [random_job(np.random.default_rng(105), 2, 5),

@@ -14,6 +14,7 @@ MAX_STEPS = 128
 WINDOW_MIN = -(1 << 47)
 WINDOW_MAX = (1 << 47) - 1
 BF16_NAN = 0x7FC0
+BF16_LARGEST = 0x7F7F
 FP32_MIN_NORMAL = 2.0 ** -126
 FP32_OVERFLOW = 2.0 ** 128
 
@@ -95,7 +96,7 @@ def window_to_bf16(sums, lsb_exp, nan):
 
     sign = np.where(sums < 0, 0x8000, 0)
     normal = sign | (np.clip(exponent, 0, 255) << 7) | (kept & 0x7F)
-    result = np.where(exponent >= 255, sign | 0x7F80, normal)
+    result = np.where(exponent >= 255, sign | BF16_LARGEST, normal)
     result = np.where(exponent <= 0, sign, result)
     result = np.where(sums == 0, 0, result)
     return np.where(nan, BF16_NAN, result).astype(np.uint16)

@@ -126,7 +126,7 @@ def ref_output(total, nan, lsb_exp):
     position = floor_log2(rounded)
     exponent = position + lsb_exp + 127
     if exponent >= 255:
-        return sign | 0x7F80
+        return sign | 0x7F7F
     if exponent <= 0:
         return sign
     mantissa = int(rounded / TWO ** position * 128) - 128
@@ -339,7 +339,42 @@ def test_window_to_bf16():
         result = lm.window_to_bf16(np.array(sums), lsb_exp, np.zeros(len(sums), dtype=bool))
         for total, code in zip(sums, result.tolist()):
             assert code == ref_output(total, False, lsb_exp), (total, lsb_exp)
+        assert not ((result & 0x7FFF) == 0x7F80).any(), lsb_exp
     assert lm.window_to_bf16(np.array([5]), 0, np.array([True]))[0] == 0x7FC0
+
+
+def test_overflow_gives_largest_finite():
+    # at L = 100 a leading one at 2^27 has biased exponent 254
+    expected = {
+        2**27 + 2**26 + 5: 0x7F40,
+        2**28 - 2**19 - 1: 0x7F7F,
+        2**28 - 2**19: 0x7F7F,
+        2**28 - 1: 0x7F7F,
+        2**28: 0x7F7F,
+        2**40 + 1: 0x7F7F,
+        lm.WINDOW_MAX: 0x7F7F,
+        -(2**28 - 2**19 - 1): 0xFF7F,
+        -(2**28 - 2**19): 0xFF7F,
+        -(2**28): 0xFF7F,
+        lm.WINDOW_MIN: 0xFF7F,
+        0: 0x0000,
+    }
+    sums = np.array(list(expected))
+    clean = np.zeros(len(sums), dtype=bool)
+    assert lm.window_to_bf16(sums, 100, clean).tolist() == list(expected.values())
+    assert lm.window_to_bf16(np.array([1, -1, 0]), 255, clean[:3]).tolist() == [0x7F7F, 0xFF7F, 0]
+    assert lm.window_to_bf16(sums, 100, ~clean).tolist() == [lm.BF16_NAN] * len(sums)
+
+    # u still rounds to an infinity, which makes the token's v NaN
+    fp32 = np.array([0x7F7F8000, 0xFF7FFFFF, 0x7F7F7FFF], dtype=np.uint32).view(np.float32)
+    assert lm.fp32_to_bf16(fp32).tolist() == [0x7F80, 0xFF80, 0x7F7F]
+    u = np.zeros((lm.RANK, 2), dtype=np.uint16)
+    u[3, 1] = 0x7F80
+    b = np.full((1, lm.RANK), 0x3F80, dtype=np.uint16)
+    v, v_nan = lm.adapter_bu(b, u, 100)
+    assert v_nan.tolist() == [[False, True]]
+    acc = np.array([[lm.WINDOW_MAX, lm.WINDOW_MAX]])
+    assert lm.output_rows(acc, np.zeros((1, 2), dtype=bool), v, v_nan, 100).tolist() == [[0x7F7F, lm.BF16_NAN]]
 
 
 def test_window_shifts_at_extremes():
@@ -446,6 +481,121 @@ def test_fill_round_trip_and_reference():
 def test_corner_jobs_against_reference():
     for job in gen_cases.extremes_case() + gen_cases.adapter_fp_case():
         check_against_reference(job)
+
+
+# directed overflow rows of the cases
+
+def rounding(total, lsb_exp):
+    """Biased exponent of the leading one before rounding, and whether rounding carries out of it."""
+    magnitude = abs(int(total))
+    top = magnitude.bit_length() - 1
+    if top <= 7:
+        return top + lsb_exp + 127, False
+    kept = magnitude >> (top - 7)
+    rest = magnitude & ((1 << (top - 7)) - 1)
+    half = 1 << (top - 8)
+    up = rest > half or (rest == half and kept & 1)
+    return top + lsb_exp + 127, kept + up == 256
+
+
+def overflows(total, lsb_exp):
+    exponent, carry = rounding(total, lsb_exp)
+    return total != 0 and exponent + carry >= 255
+
+
+def reaches(condition, total, saturated, nan, u_infinite, lsb_exp):
+    exponent, carry = rounding(total, lsb_exp)
+    return {
+        "below": total != 0 and exponent < 254 and not nan,
+        "253 carry": total != 0 and exponent == 253 and carry and not nan,
+        "254": total != 0 and exponent == 254 and not carry and not nan,
+        "254 carry": total != 0 and exponent == 254 and carry and not nan,
+        "255": total != 0 and exponent == 255 and not carry and not nan,
+        "255 carry": total != 0 and exponent == 255 and carry and not nan,
+        "above": total != 0 and exponent > 255 and not nan,
+        "saturated": saturated and overflows(total, lsb_exp) and not nan,
+        "zero": total == 0 and not nan,
+        "NaN": nan and not u_infinite and overflows(total, lsb_exp),
+        "u overflow": nan and u_infinite,
+    }[condition]
+
+
+def expected_output(total, nan, lsb_exp):
+    if nan:
+        return lm.BF16_NAN
+    if overflows(total, lsb_exp):
+        return (0x8000 if total < 0 else 0) | 0x7F7F
+    return None
+
+
+def directed_sites(job, specs, single):
+    """(set, row, token, condition, row sum, v) of every directed entry of a job."""
+    sites = []
+    for set_index in range(job.sets):
+        for row, spec in enumerate(specs):
+            if spec is None:
+                continue
+            v, _, entries = spec
+            for token, (condition, value) in enumerate(entries):
+                if condition is None:
+                    continue
+                # the second set of a single-token job overflows u in token 0
+                if single and set_index == 1 and job.adapter:
+                    condition = "u overflow"
+                sites.append((set_index, row, token, condition, value, v))
+    return sites
+
+
+def test_directed_rows_reach_their_condition():
+    for case, job, specs, single in gen_cases.directed_jobs():
+        sites = directed_sites(job, specs, single)
+        for set_index in range(job.sets):
+            scales = job.activation_scales[set_index, :job.tokens]
+            acc, acc_nan = lm.row_sums(job.weights, job.weight_scales, job.activations[set_index][None],
+                                       scales[None], job.lsb_exp)
+            v = np.zeros_like(acc)
+            v_nan = np.zeros_like(acc_nan)
+            u = np.zeros((lm.RANK, job.tokens), dtype=np.uint16)
+            if job.adapter:
+                u = lm.set_u(job, set_index)
+                v, v_nan = lm.adapter_bu(job.b, u, job.lsb_exp)
+            total = lm.saturate(acc + v)
+            outputs = lm.set_outputs(job, set_index, u)
+            u_infinite = (lm.bf16_values(u) == np.inf).any(axis=0)
+            assert not np.isin(outputs, [0x7F80, 0xFF80]).any(), case
+
+            for site_set, row, token, condition, value, expected_v in sites:
+                if site_set != set_index:
+                    continue
+                where = (case, set_index, row, token, condition)
+                clipped = int(lm.saturate(value))
+                assert acc[row, token] == clipped, where
+                assert acc_nan[row, token] or v[row, token] == expected_v, where
+                wide = clipped + int(v[row, token])
+                saturated = value != clipped or wide != int(lm.saturate(wide))
+                nan = bool(acc_nan[row, token] or v_nan[row, token])
+                sum_out = int(total[row, token])
+                assert reaches(condition, sum_out, saturated, nan, bool(u_infinite[token]), job.lsb_exp), where
+                expected = expected_output(sum_out, nan, job.lsb_exp)
+                assert expected is None or outputs[row, token] == expected, where
+        check_against_reference(job)
+
+
+def test_directed_tile_high_rows():
+    weights, weight_scales, activations, activation_scales = gen_cases.high_case_rows()
+    specs = gen_cases.FAR_ROWS
+    first = weights.shape[0] - len(specs)
+    lsb_exp = gen_cases.HIGH_LSB_EXP
+    acc, nan = lm.row_sums(weights[first:], weight_scales[first:], activations[first:],
+                           activation_scales[first:], lsb_exp)
+    outputs = lm.window_to_bf16(acc, lsb_exp, nan)
+    for row, (_, _, entries) in enumerate(specs):
+        for token, (condition, value) in enumerate(entries):
+            where = (first + row, token, condition)
+            assert acc[row, token] == value, where
+            assert reaches(condition, value, False, bool(nan[row, token]), False, lsb_exp), where
+            expected = expected_output(value, bool(nan[row, token]), lsb_exp)
+            assert expected is None or outputs[row, token] == expected, where
 
 
 def test_tile_streams():

@@ -176,7 +176,7 @@ module lra_tile_output (
     end else if (normal_zero) begin
       result = 16'h0000;
     end else if (exponent_high) begin
-      result = {normal_sign, 8'hff, 7'd0};
+      result = {normal_sign, 8'hfe, 7'h7f};
     end else if (exponent_low) begin
       result = {normal_sign, 15'd0};
     end else begin

@@ -129,5 +129,9 @@ patch = "tests/faults/accumulator_stall.patch"
 command = "make check-assertions-tile"
 says = "accumulator: two single-token beats of one entry on consecutive cycles did not update it on consecutive cycles"
 
+[[fault]]
+patch = "tests/faults/overflow_infinity.patch"
+fails = "bench:run/case=tile_overflow"
+
 [power]
 workload = "case=tile_batch"

@@ -142,6 +142,11 @@ patch = "tests/faults/local_gate_stretch.patch"
 command = "make check-assertions-unit"
 says = "clock gates: the sequencer started groups without a job start"
 
+# the overflow rule reversed in the tiles
+[[fault]]
+patch = "tests/faults/overflow_infinity.patch"
+fails = "bench:run/test=extremes,case=extremes"
+
 [power]
 workload = "test=workload,case=workload"
 # Feed points every 50 um along each M9 strap stand for the bumps, whose

@@ -67,9 +67,13 @@ full load and 3.12 mW idle, and the two-step clock tree. Release 1.2's
 figures (commit 225ab58) are in
 [runs/2026-12-25-area-power.rst](runs/2026-12-25-area-power.rst).
 
+Each earlier release rebuilds from its own commit: release 1.4 from
+5372117 and release 1.3 from 45145c4.
+
 **RTL freeze** was declared at commit bb78cd3 and again at commit
-a048665, which ends the RTL work of release 1.3. Release 1.4 leaves the
-frozen RTL as it is and changes a copy by the patch in `eco/satfinite/`.
+a048665, which ends the RTL work of release 1.3. It is declared again at
+the release 1.5 source-of-record commit, with the released ECO (release
+1.4) as its reason.
 
 | Level | Die | Core | Utilization |
 | --- | --- | --- | --- |
