@@ -18,19 +18,21 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # difference and 4 ps for a new tree), and holds the stream outputs 25 ps and
 # the scan outputs 20 ps longer (the FF difference and 6 ps, since hold reads
 # up to 6 ps worse flat than within a level). The inputs keep sign-off's hold
-# from the top's mean, which is the earlier reference, but for core_rst_n:
-# its port-to-port path through the handshake gates to res_valid and
-# fill_ready has the flat reference at both ends, so there the output
-# offset is matched by a 25 ps later reset, and its other ends, the reset
-# synchronizers, keep over 35 ps of hold at sign-off.
+# from the top's mean, which is the earlier reference, and core_rst_n keeps it
+# too, so that repair sees the reset synchronizers as sign-off does.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay {*}$core -max 530 $fill_inputs
   set_input_delay {*}$core -max 585 [get_ports res_ready]
   set_input_delay {*}$core -max 330 [get_ports core_rst_n]
-  set_input_delay {*}$core -min 25 [get_ports core_rst_n]
 }
 set_output_delay {*}$core -min -25 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
 set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
+
+# The reset gates fill_ready and res_valid combinationally, and that
+# port-to-port path has the flat reference at both ends, so the outputs' 25 ps
+# offset is taken back on it alone: the path must exceed the hold uncertainty,
+# as in sign-off.
+set_min_delay -25 -from [get_ports core_rst_n] -to [get_ports {res_valid fill_ready}]
 
 # Design review S3 counts the stream outputs from the edge at the core_clk
 # port, which is tighter than the budget from the mean register arrival. The
