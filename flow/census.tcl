@@ -23,7 +23,7 @@ set dbu [$block getDbUnitsPerMicron]
 # copies for their ports among the port cells
 set inserted_names {
   clock {^clkbuf_ ^tile_clkbuf_ ^sram_clock[0-9]+$ ^tile_clock_delay[0-9]+$ ^top_clock_delay[0-9]+$ ^stream_clock_}
-  hold {^hold[0-9]+$}
+  hold {^hold[0-9]+$ ^stream_scan[0-9]+$}
   port {^input[0-9]+$ ^output[0-9]+$ ^_[0-9]+__port$}
   repair {^rebuffer[0-9]+$ ^max_length[0-9]+$ ^load_slew[0-9]+$}
   rebuilt {^remap[0-9]+$}

@@ -130,7 +130,7 @@ UNIT_LATE_KIT := $(UNIT_KIT) $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_S
 
 # clock tree with the root gates and SRAM clock pins, then setup and hold repair
 $(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb $(TILE_VIEWS)/lra_tile_FF.lib $(TILE_VIEWS)/lra_tile_TT.lib
-	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl flow/sram_clocks.tcl)
+	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl flow/sram_clocks.tcl flow/unit_scan_order.tcl)
 
 $(UNIT)/cts.odb: $(UNIT)/cts.sum
 	$(UNIT_ENV) $(call layout,flow/unit_cts.tcl,$(UNIT)/cts.log)
@@ -168,3 +168,11 @@ $(UNIT)/final.gds: $(UNIT)/gds.sum
 signoff-unit: $(UNIT)/final.gds
 	signoff run signoff/lra_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  $(if $(ONLY),--only $(ONLY) --out $(BUILD)/signoff/lra_unit.$(subst $(comma),-,$(ONLY)))
+
+# hold buffers of the top by cause, at one stage
+HOLD_STAGE ?= final
+.PHONY: hold-causes
+hold-causes:
+	mkdir -p $(UNIT)/reports
+	$(UNIT_ENV) STAGE=$(HOLD_STAGE) SETTINGS=flow/unit_settings.tcl REPORT=$(UNIT)/reports/hold_causes_$(HOLD_STAGE).txt \
+	  $(call layout,scripts/hold_causes.tcl,$(UNIT)/hold_causes_$(HOLD_STAGE).log)

@@ -424,6 +424,11 @@ for {set count 0} {1} {incr count} {
   estimate_parasitics -placement
 }
 
+# chains by clock leaf
+source flow/unit_scan_order.tcl
+estimate_parasitics -placement
+split_stream_scan_loads $block
+
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
 hook before_repair
 repair_design

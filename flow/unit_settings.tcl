@@ -97,6 +97,7 @@ set stream_s3_aim 18
 set stream_port_buffer BUFx6f_ASAP7_75t_L
 set stream_gates {INV INVx4_ASAP7_75t_L NOR2 NOR2x2_ASAP7_75t_L}
 set stream_register_distance 10
+set stream_scan_buffer BUFx2_ASAP7_75t_R
 
 # tile gates four rows above the core_clk pin, in the west-to-east order of their tiles
 set root_gate_rows 4

@@ -210,3 +210,33 @@ proc tune_stream_delays {block pins ports} {
   set_stream_delays $block {*}[lrange $best 0 1]
   return [lrange $best 0 1]
 }
+
+# A stream register's output net is dont_touch, so a scan hop from it to a
+# register clocked later at SS could not be padded for hold. Such a scan load
+# moves behind a buffer of its own, whose net repair can pad.
+proc split_stream_scan_loads {block} {
+  set registers [dict create]
+  foreach pin [stream_clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set split 0
+  foreach name [dict keys $registers] {
+    set net [[[$block findInst $name] findITerm QN] getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "SI" || [dict exists $registers [$load getName]]} {
+        continue
+      }
+      lassign [$load getLocation] x y
+      $net setDoNotTouch 0
+      insert_buffer -buffer_cell $::stream_scan_buffer -load_pins [get_pins [$load getName]/SI] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name stream_scan -net_name stream_scan_net
+      $net setDoNotTouch 1
+      incr split
+    }
+  }
+  puts "stream outputs: $split scan hops to other registers behind buffers of their own"
+}
