@@ -52,7 +52,7 @@ $(TILE)/pdn.odb: $(TILE)/pdn.sum
 
 # global placement, scan stitch, repair and detailed placement
 $(TILE)/place.sum: FORCE | $(TILE)/pdn.odb
-	$(call content_sum,$(TILE)/pdn.odb $(TILE_KIT) flow/tile_place.tcl flow/scan_stitch.tcl)
+	$(call content_sum,$(TILE)/pdn.odb $(TILE_KIT) flow/tile_place.tcl flow/spares.tcl flow/spare_marks.tcl flow/scan_stitch.tcl)
 
 $(TILE)/place.odb: $(TILE)/place.sum
 	$(TILE_ENV) CORNER=SS $(call layout,flow/tile_place.tcl,$(TILE)/place.log)
@@ -66,7 +66,7 @@ $(TILE)/reports/place_summary.txt: $(TILE)/report.sum
 
 # clock tree, scan order by clock leaf, then setup repair at SS and hold repair at FF
 $(TILE)/cts.sum: FORCE | $(TILE)/place.odb
-	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_cts.tcl flow/scan_order.tcl)
+	$(call content_sum,$(TILE)/place.odb $(TILE_KIT) flow/tile_cts.tcl flow/scan_order.tcl flow/spare_marks.tcl)
 
 $(TILE)/cts.odb: $(TILE)/cts.sum
 	$(TILE_ENV) $(call layout,flow/tile_cts.tcl,$(TILE)/cts.log)

@@ -26,7 +26,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # clock gates to the middle of their registers
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {![string match $clock_gate_cell [[$inst getMaster] getName]]} {
+  if {![string match $clock_gate_cell [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set x 0
@@ -64,6 +64,10 @@ foreach corner $timing_corners {
 # chains again by clock leaf, so that few scan hops cross leaves
 source flow/scan_order.tcl
 estimate_parasitics -placement
+
+# spares held from here on
+source flow/spare_marks.tcl
+mark_spares
 
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
 hook before_repair

@@ -10,16 +10,20 @@ hook after_sdc
 
 global_placement -timing_driven -density $place_density
 
-# scan chains by location, then the buffers that ports and the scan enable need
+# spare cells, scan chains by location, then the buffers that ports and the scan enable need
+source flow/spare_marks.tcl
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 hook before_repair
 buffer_ports
+mark_spares
 repair_design
 hook after_repair
 
 detailed_placement
 check_placement
+clear_spare_marks
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

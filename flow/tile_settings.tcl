@@ -65,3 +65,17 @@ set routed_repair_design 0
 
 # fill, with no decap, which can break the spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# spare cells for metal-only changes, a cluster of the mix at each point of a
+# 4 x 2 grid, so that every placed cell is within 30 um of one
+set spare_library _ASAP7_75t_R
+set spare_mix {nand2 NAND2x1 2 nor2 NOR2x1 2 inv INVx1 2 aoi22 AOI22x1 1 oai22 OAI22x1 1 ao22 AO22x1 1
+  xor2 XOR2x1 1 buf BUFx2 1 sdfh SDFHx1 1 tielo TIELOx1 1 tiehi TIEHIx1 1}
+set spare_gate_cell ICGx2_ASAP7_75t_R
+set spare_pattern {grid 4 2}
+set spare_reach 30
+set spare_reach_margin 0.5
+set spare_sample_step 1.0
+set spare_sample_rows 2
+set spare_landing_tries 20
+set spare_added_limit 16

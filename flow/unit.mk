@@ -62,7 +62,7 @@ $(UNIT)/pdn.odb: $(UNIT)/pdn.sum
 
 # global placement, scan stitch through the tiles, repair and detailed placement
 $(UNIT)/place.sum: FORCE | $(UNIT)/pdn.odb
-	$(call content_sum,$(UNIT)/pdn.odb $(UNIT_KIT) flow/unit_place.tcl flow/scan_stitch.tcl)
+	$(call content_sum,$(UNIT)/pdn.odb $(UNIT_KIT) flow/unit_place.tcl flow/spares.tcl flow/spare_marks.tcl flow/scan_stitch.tcl)
 
 $(UNIT)/place.odb: $(UNIT)/place.sum
 	$(UNIT_ENV) $(call layout,flow/unit_place.tcl,$(UNIT)/place.log)
@@ -130,7 +130,7 @@ UNIT_LATE_KIT := $(UNIT_KIT) $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_S
 
 # clock tree with the root gates and SRAM clock pins, then setup and hold repair
 $(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb $(TILE_VIEWS)/lra_tile_FF.lib $(TILE_VIEWS)/lra_tile_TT.lib
-	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl flow/sram_clocks.tcl flow/unit_scan_order.tcl)
+	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl flow/sram_clocks.tcl flow/unit_scan_order.tcl flow/spare_marks.tcl)
 
 $(UNIT)/cts.odb: $(UNIT)/cts.sum
 	$(UNIT_ENV) $(call layout,flow/unit_cts.tcl,$(UNIT)/cts.log)

@@ -429,6 +429,10 @@ source flow/unit_scan_order.tcl
 estimate_parasitics -placement
 split_stream_scan_loads $block
 
+# spares held from here on
+source flow/spare_marks.tcl
+mark_spares
+
 # setup at SS, then hold at FF with the scan paths, which the free scan_en leaves timed
 hook before_repair
 repair_design

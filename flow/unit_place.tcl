@@ -77,7 +77,9 @@ foreach inst $repeaters {
   $inst setPlacementStatus PLACED
 }
 
-# scan chains by location
+# spare cells, then scan chains by location
+source flow/spare_marks.tcl
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # tile chains
@@ -154,12 +156,14 @@ foreach chain [dict get $scan_chains core_clk] {
 hook before_repair
 estimate_parasitics -placement
 buffer_ports
+mark_spares
 repair_design
 repair_timing -setup
 hook after_repair
 
 detailed_placement
 check_placement
+clear_spare_marks
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -138,3 +138,20 @@ set routed_slew_margin 5
 
 # fill, with no decap, which can break the spacing to routed wires
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# spare cells for metal-only changes: two rows of clusters along the spine,
+# one in the ring node's region on ring_clk, and more where the north-band
+# channels and the fill and drain logic are still out of reach
+set spare_library _ASAP7_75t_R
+set spare_mix {nand2 NAND2x1 2 nor2 NOR2x1 2 inv INVx1 2 aoi22 AOI22x1 1 oai22 OAI22x1 1 ao22 AO22x1 1
+  xor2 XOR2x1 1 buf BUFx2 1 sdfh SDFHx1 1 tielo TIELOx1 1 tiehi TIEHIx1 1}
+set spare_gate_cell ICGx2_ASAP7_75t_R
+set spare_pattern {spine 2}
+set spare_spine_block lra_tile
+set spare_ring_region ring_node
+set spare_reach 40
+set spare_reach_margin 1.5
+set spare_sample_step 2.0
+set spare_sample_rows 2
+set spare_landing_tries 20
+set spare_added_limit 40
