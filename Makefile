@@ -40,6 +40,7 @@ include tools/tools.mk
 include flow/tile.mk
 -include flow/unit.mk
 include flow/checks.mk
+include flow/spares.mk
 include flow/assertions.mk
 include flow/census.mk
 include eco/eco.mk

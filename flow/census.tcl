@@ -24,7 +24,7 @@ set dbu [$block getDbUnitsPerMicron]
 set inserted_names {
   clock {^clkbuf_ ^tile_clkbuf_ ^sram_clock[0-9]+$ ^tile_clock_delay[0-9]+$ ^top_clock_delay[0-9]+$ ^stream_clock_}
   hold {^hold[0-9]+$ ^stream_scan[0-9]+$}
-  port {^input[0-9]+$ ^output[0-9]+$ ^_[0-9]+__port$}
+  port {^input[0-9]+$ ^output[0-9]+$ ^_[0-9]+__port$ ^rebuffer[0-9]+_port$}
   repair {^rebuffer[0-9]+$ ^max_length[0-9]+$ ^load_slew[0-9]+$}
   rebuilt {^remap[0-9]+$}
   eco {^eco_}
@@ -73,7 +73,7 @@ proc short_name {master} {
 }
 
 # classes
-set classes {logic rebuilt tie flop gate clock hold port repair eco unclassified tap endcap fill decap tile sram}
+set classes {logic rebuilt tie flop gate clock hold port repair eco spare unclassified tap endcap fill decap tile sram}
 foreach class $classes {
   set count($class) 0
   set area($class) 0.0
@@ -92,6 +92,8 @@ foreach inst [$block getInsts] {
     set class [expr {[string match DECAP* $cell] ? "decap" : "fill"}]
   } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
     set class [expr {[string match PHY_EDGE_ROW_* $name] ? "endcap" : "tap"}]
+  } elseif {[string match spare_* $name]} {
+    set class spare
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
     set class flop
   } elseif {[string match ICG* $cell]} {
@@ -119,6 +121,8 @@ foreach inst [$block getInsts] {
   set area($class) [expr {$area($class) + [area_of $master]}]
   if {$class in {clock hold port repair}} {
     set kind($inst) $class
+  }
+  if {$class in {clock hold port repair spare}} {
     dict incr masters($class) [short_name $master]
   }
   if {$class eq "repair"} {
@@ -302,6 +306,7 @@ set labels {
   port {port buffers}
   repair {repair buffers}
   eco {cells of an ECO patch}
+  spare {spare cells}
   unclassified {unclassified}
 }
 set out [open $::env(CENSUS) w]
@@ -354,7 +359,7 @@ foreach group $group_names {
 }
 puts $out ""
 puts $out "masters of the inserted cells by class"
-foreach class {clock hold port repair} {
+foreach class {clock hold port repair spare} {
   if {$count($class) == 0} {
     continue
   }

@@ -9,7 +9,8 @@ CHECK_ACTIVITY := tools/checks/activity
 
 checks: check-reset-tile check-reset-unit check-reset-tile-netlist check-reset-unit-netlist \
   check-scan-tile check-scan-unit check-slvt-tile check-slvt-unit \
-  check-flat-timing check-clock-flat check-idle-power
+  check-flat-timing check-clock-flat check-idle-power \
+  check-spares-tile check-spares-unit check-spares-fault
 
 # four-state reset runs on the RTL
 check-reset-tile:
@@ -77,8 +78,12 @@ check-flat-timing-tile:
 CLOCK_INSERTION_LIMIT := 595
 CLOCK_SKEW_LIMIT := 100
 SETUP_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\).*/\1/p' sdc/lra_unit_common.sdc)
+
+# The spare flops stand behind spare gates that functional mode holds shut,
+# so they get no clock edge and are left out of insertion and skew.
+CLOCK_GATED_OFF := *spare_c*_sdfh
 CLOCK_LIMITS := -clock core_clk -insertion $(CLOCK_INSERTION_LIMIT) -skew $(CLOCK_SKEW_LIMIT) \
-  -uncertainty $(SETUP_UNCERTAINTY)
+  -uncertainty $(SETUP_UNCERTAINTY) -gated_off '$(CLOCK_GATED_OFF)'
 
 check-clock-flat:
 	scripts/clock_flat $(FLAT_UNIT) -sdc sdc/lra_unit_func.sdc $(CLOCK_LIMITS) \

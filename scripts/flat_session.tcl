@@ -73,9 +73,25 @@ if {"clocks" in $checks} {
   set sinks [open $work/${session}_sinks.txt w]
   set registers [dict create]
   set groups [dict create]
+  set gated_off 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set cell [get_cells -of_objects $pin]
+
+    # A register behind a gate that the mode holds shut gets no clock
+    # edge. Only those named by the check may be left out.
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e9 || abs($late) > 1e9} {
+      if {![string match $gated_off_pattern [get_full_name $cell]]} {
+        puts "result error register $name gets no clock edge"
+        exit 1
+      }
+      puts $sinks [format "%-10s %8s %s" gated_off - $name]
+      incr gated_off
+      continue
+    }
     set time [insertion $pin]
     if {[get_property $cell ref_name] in $macro_cells} {
       set group macro
@@ -89,6 +105,7 @@ if {"clocks" in $checks} {
     dict lappend groups $group $time
   }
   close $sinks
+  puts "result gated_off $gated_off"
   dict for {group times} $groups {
     set times [lsort -real $times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

@@ -3,7 +3,8 @@ design = "designs/lra_tile.json"
 patience = 2
 
 [files]
-synth = "build/lra_tile/synth.v"
+# synthesis netlist with the spare cells of the layout added (flow/spares.mk)
+synth = "build/lra_tile/synth_spares.v"
 def = "build/lra_tile/final.def"
 gds = "build/lra_tile/final.gds"
 

@@ -3,7 +3,8 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/lra_unit/synth.v"
+# synthesis netlist with the spare cells of the layout added (flow/spares.mk)
+synth = "build/lra_unit/synth_spares.v"
 def = "build/lra_unit/final.def"
 gds = "build/lra_unit/final.gds"
 
