@@ -34,9 +34,32 @@ proc report_slack {} {
   }
 }
 
+# Violations that the router leaves are mended by routing their nets again
+# with the others standing: their wires go, and the global routes and the
+# detailed router take them up once more.
 proc route_details {} {
   detailed_route -output_drc $::build/reports/route_drc.rpt -bottom_routing_layer $::bottom_routing_layer \
-    -top_routing_layer $::top_routing_layer
+    -top_routing_layer $::top_routing_layer {*}$::detailed_route_options
+  for {set round 1} {$round <= $::route_mend_rounds} {incr round} {
+    set channel [open $::build/reports/route_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $channel]]]
+    close $channel
+    if {[llength $names] == 0} {
+      return
+    }
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route mend $round: [llength $names] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::build/reports/route_drc.rpt -bottom_routing_layer $::bottom_routing_layer \
+      -top_routing_layer $::top_routing_layer {*}$::detailed_route_options
+  }
 }
 
 # global route
@@ -83,6 +106,23 @@ detailed_placement
 check_placement
 global_route -end_incremental
 route_details
+
+# Clock pins and branches that a level balances on extracted wires are
+# measured once more on the final wires, since the changed nets of the pass
+# above were only estimated.
+if {[final_clock_changes check]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/route.spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $build/route.spef
+  }
+  global_route -start_incremental
+  final_clock_changes apply
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  route_details
+}
 
 # The technology LEF of the kit has no antenna rules and the library no
 # diode, so there is nothing to repair and the check must find nothing.

@@ -66,6 +66,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare gates
+# A spare gate's flops lie all over the core, so with the gate on the clock
+# net the builder balanced the tiles' pins and the top's registers to that
+# branch and put the tile pins 40 ps late. The gates leave the clock nets
+# here and get trees of their own once the others stand.
+set spare_gate_pins {}
+foreach inst [$block getInsts] {
+  if {[string match spare_gate_* [$inst getName]] && [[$inst getMaster] getName] eq $spare_gate_cell} {
+    set pin [$inst findITerm CLK]
+    lappend spare_gate_pins $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
 # tile branches
 # A tree of the whole design gives the tiles their branches, and the top's
 # registers then leave it: the builder balances them to the tiles' latest
@@ -193,6 +207,20 @@ check_sram_clocks $block
 foreach gate $root_gates {
   set_dont_touch [$gate getName]
 }
+detailed_placement
+
+# spare gates below the root buffer of their clock, each with its own tree
+set spare_nets {}
+foreach {pin net} $spare_gate_pins {
+  set root [$block findInst clkbuf_0_[$net getName]]
+  set parent [expr {$root eq "NULL" ? $net : [[$root getFirstOutput] getNet]}]
+  $pin connect $parent
+  lappend spare_nets [[[[$pin getInst] findITerm GCLK] getNet] getName]
+  puts "spare gate [[$pin getInst] getName] on [$parent getName]"
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -clk_nets $spare_nets
 detailed_placement
 
 # port budgets now count from the mean register arrival

@@ -63,14 +63,21 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # Trunk balance after the tree, in ps at SS: the tile's mean insertion from
 # its clock pin, as the flat clock check of the routed top reads it, and how
-# far the top's registers stay ahead of the tiles' registers for the stream
-# outputs' budget from the clock port. The top's own tree comes out about
+# far the top's registers stay ahead of the tiles' registers by the placement
+# estimate. The routed top comes out 21 ps earlier than that estimate (first
+# release 1.5 layout), so 34 ps here gives the 55 ps lead that flat skew and
+# the stream outputs' budgets were set for. The top's own tree comes out about
 # 100 ps early and reaches the target in a few rounds of delay cells.
 set tile_insertion 150
-set top_lead 55
+set top_lead 34
 set trunk_tolerance 10
 set trunk_balance_rounds 8
 set trunk_delay_cell BUFx4_ASAP7_75t_L
+
+# tile pins balanced again on the extracted wires, by delay cells and the
+# size of the leaf buffer that drives each pin
+set tile_delay_limit 2
+set tile_leaf_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # The stream output registers hang on a branch of their own, whose stages
 # stand at these points (um from the core_clk pin) between the root buffer
@@ -92,7 +99,11 @@ set stream_delay_cells 3
 # routed repair and the last detailed route that follow the count.
 set stream_delay_last_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set stream_hold_aim 12
+
+# The flow holds the stream outputs 48 ps beyond the top's mean, and on the
+# release 1.5 layout it then reads their hold 26 ps below flat timing, so the
+# tune aims at -14 ps here for 12 ps flat.
+set stream_hold_aim -14
 set stream_s3_aim 18
 set stream_port_buffer BUFx6f_ASAP7_75t_L
 set stream_gates {INV INVx4_ASAP7_75t_L NOR2 NOR2x2_ASAP7_75t_L}
