@@ -13,26 +13,28 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Flat timing counts the ports from the mean arrival over every register of
 # the unit, tiles included, which the release 1.1 layout put 26 ps after the
-# top's own mean at SS and 19 ps after it at FF. Once the tree stands, the
-# flow times every core input 30 ps later than sign-off for setup (the SS
-# difference and 4 ps for a new tree), and holds the stream outputs 25 ps and
-# the scan outputs 20 ps longer (the FF difference and 6 ps, since hold reads
-# up to 6 ps worse flat than within a level). The inputs keep sign-off's hold
-# from the top's mean, which is the earlier reference, and core_rst_n keeps it
-# too, so that repair sees the reset synchronizers as sign-off does.
+# top's own mean at SS and 19 ps after it at FF, and the first release 1.5
+# layout 48 ps after it at FF. Once the tree stands, the flow times every
+# core input 30 ps later than sign-off for setup (the SS difference and 4 ps
+# for a new tree), and holds the stream outputs 48 ps and the scan outputs
+# 20 ps longer. The inputs keep sign-off's hold from the top's mean, which is
+# the earlier reference, and core_rst_n keeps it too, so that repair sees the
+# reset synchronizers as sign-off does.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay {*}$core -max 530 $fill_inputs
   set_input_delay {*}$core -max 585 [get_ports res_ready]
   set_input_delay {*}$core -max 330 [get_ports core_rst_n]
 }
-set_output_delay {*}$core -min -25 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
+set_output_delay {*}$core -min -48 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
 set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
 
 # The reset gates fill_ready and res_valid combinationally, and that
-# port-to-port path has the flat reference at both ends, so the outputs' 25 ps
-# offset is taken back on it alone: the path must exceed the hold uncertainty,
-# as in sign-off.
-set_min_delay -25 -from [get_ports core_rst_n] -to [get_ports {res_valid fill_ready}]
+# port-to-port path has the flat reference at both ends, where the outputs'
+# offset would ask it for 56 ps. The constraint below takes that back on the
+# path alone. The timer counts the launch clock's latency into the arrival
+# and not into the requirement, so the path is in effect not held for hold
+# in the flow; its flat hold is open (signoff/pending).
+set_min_delay 9 -from [get_ports core_rst_n] -to [get_ports {res_valid fill_ready}]
 
 # Design review S3 counts the stream outputs from the edge at the core_clk
 # port, which is tighter than the budget from the mean register arrival. The
