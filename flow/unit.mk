@@ -22,7 +22,7 @@ UNIT_ENV := BUILD=$(UNIT) SDC=$(UNIT_SDC) CORNER=SS MACRO_LEFS="$(UNIT_MACRO_LEF
   MACRO_LIBS_FF="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_FF.lib"
 
 .PHONY: synth-unit floorplan-unit pdn-unit place-unit report-unit check-floorplan-unit \
-  check-floorplan-unit-ci early-unit picture-unit cts-unit route-unit finish-unit signoff-unit
+  check-floorplan-unit-ci early-unit picture-unit picture-unit-routed cts-unit route-unit finish-unit signoff-unit
 
 synth-unit: $(UNIT)/synth.v
 floorplan-unit: $(UNIT)/floorplan.odb
@@ -176,3 +176,12 @@ hold-causes:
 	mkdir -p $(UNIT)/reports
 	$(UNIT_ENV) STAGE=$(HOLD_STAGE) SETTINGS=flow/unit_settings.tcl REPORT=$(UNIT)/reports/hold_causes_$(HOLD_STAGE).txt \
 	  $(call layout,scripts/hold_causes.tcl,$(UNIT)/hold_causes_$(HOLD_STAGE).log)
+
+# the routed top with its spare clusters marked (magenta on core_clk, cyan on
+# ring_clk, the spare gates yellow)
+picture-unit-routed: $(UNIT)/unit_routed.png
+
+$(UNIT)/unit_routed.png: $(UNIT)/final.def $(UNIT)/spares.tsv
+	DEF=$(UNIT)/final.def PICTURE=$(UNIT)/unit_routed_plain.png MACRO_LEFS="$(UNIT_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(UNIT)/picture_routed.log 2>&1
+	scripts/mark_spares --picture $(UNIT)/unit_routed_plain.png --def $(UNIT)/final.def --record $(UNIT)/spares.tsv --out $@
