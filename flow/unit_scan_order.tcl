@@ -39,46 +39,63 @@ proc scan_load {net} {
   return ""
 }
 
-proc reaches_port {net port {parity 0} {depth 0}} {
+# The repeaters from a net to the port, as their input pins, with the parity
+# of the net that feeds each.
+proc port_path {net port {parity 0} {depth 0}} {
   if {!$parity} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [list [list $bterm $parity]]
       }
     }
   }
   if {$depth >= 12} {
-    return 0
+    return ""
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set output [repeater_output [$iterm getInst]]
-    if {$output ne "" && [reaches_port [lindex $output 0] $port [expr {$parity ^ [lindex $output 1]}] [expr {$depth + 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# the port, or the first of the buffers ahead of it, that takes the end of a chain
-proc chain_tail {net port} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      return $bterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {$output eq ""} {
       continue
     }
-    set output [repeater_output [$iterm getInst]]
-    if {$output ne "" && [reaches_port [lindex $output 0] $port [lindex $output 1] 1]} {
-      return $iterm
+    set rest [port_path [lindex $output 0] $port [expr {$parity ^ [lindex $output 1]}] [expr {$depth + 1}]]
+    if {$rest ne ""} {
+      return [linsert $rest 0 [list $iterm $parity]]
     }
   }
   return ""
+}
+
+# The pin that takes the end of a chain: the port, or the input of the first
+# repeater on the way to it from which every net leads to the port alone, fed
+# at even parity. Repair can put the port behind the register's own
+# functional inverter, whose input must not move.
+proc chain_tail {net port} {
+  set path [port_path $net $port]
+  if {$path eq ""} {
+    return ""
+  }
+  for {set index 0} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path $index] pin parity
+    if {$parity} {
+      continue
+    }
+    set alone 1
+    foreach step [lrange $path $index end-1] {
+      set output [[lindex $step 0] getInst]
+      set loads [lmap iterm [[[$output findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] > 1 || [llength [[[$output findITerm Y] getNet] getBTerms]] > 1} {
+        set alone 0
+        break
+      }
+    }
+    if {$alone} {
+      return $pin
+    }
+  }
+  error "scan order: no pin of its own on the way from [$net getName] to $port"
 }
 
 proc distance {a b} {
