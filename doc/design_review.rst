@@ -9,7 +9,9 @@ held against the specification as it then stood. Rows R13 to R17 come from
 the review of the plan's clock gates for the top's own registers (release
 1.3), each with the planted fault that must fail. Rows R18 to R22 come from
 the review of the functional ECO of release 1.4, which carries the
-saturating output conversion into the layouts of release 1.3.
+saturating output conversion into the layouts of release 1.3, and their
+runs are those of release 1.4 (commit 5372117). Rows R23 to R25 come from
+the review of the next full layout with spare cells (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +248,61 @@ saturating output conversion into the layouts of release 1.3.
        setup, hold and slew repair limited to the new cells and their nets.
      - the frozen figures of the ECO sign-offs (cells added, removed and
        moved); the sign-off timing of the ECO tile
+   * - R23
+     - Spares marked dont_touch at their stage stop the flow. The scan
+       stitch disconnects and reconnects the scan input of every SDFH, and
+       the layout database refuses to disconnect a pin of a dont_touch
+       instance, so the stitch, or the leaf-order reorder of the tile's
+       clock-tree stage if the spares were stitched apart, stops at the
+       first spare flop. The top's clock-tree stage lifts dont_touch from
+       every sink of its first tree and restores it on the eight tile gates
+       only, so the spare gate would go through repair unprotected, and a
+       separate stitch leaves the spare flops out of the chain lengths that
+       the scan shift check reads.
+     - serious
+     - The spares are placed FIXED at their stage and marked dont_touch only
+       around the steps that could remove, resize or move them: the repair
+       of the placement stage, and from the clock-tree stage's repair on.
+       No mark spans the stitch, the leaf-order reorder or the tree
+       builder, and every spare is marked again after the reorder. The
+       stitch takes the spare flops into the chains by place, so its record
+       counts them. The spare report compares each spare's cell and place
+       on the final DEF with the spare stage's record.
+     - the tile's clock-tree stage with spares and the scan shift check
+       with the spare flops on the chains (``make check-scan-tile``, ``make
+       check-scan-unit``) in the release 1.5 clean run (make signoff
+       --record); ``make check-spares-fault``, which must fail on a layout
+       with one cluster removed
+   * - R24
+     - The spare count left out the ring's cluster, the spare gates and
+       their ties, and a leaf buffer for each spare flop, which stand 29 to
+       40 um apart while the tree builder groups sinks within 25 um. That
+       is about 1,600 cells against the 722 left under 237,000 placed cells
+       flat, and the ceiling rested on a hold aim that no layout had tried.
+     - minor
+     - The count is about 1,700 spare cells. The top's hold recovery runs
+       first, as a run of its own with a census, before the spares are
+       added. A miss after three well-founded attempts is listed as
+       pending, and the spare mix and grid are not cut to meet it.
+     - the census of the hold-recovery run and of the final layouts in the
+       release 1.5 clean run (make signoff --record); the flat cell figure
+       in the README
+   * - R25
+     - About 40 clusters on a plain 40-um lattice cannot give the top a
+       reach of 40 um. With two rows in the 92.88-um spine the columns must
+       stand at most 33.6 um apart (19 columns), the north-band channels
+       beside the column's macros reach 82 um above the spine's upper row
+       and the fill and drain logic 81 um below its lower row, and no
+       column of such a lattice falls in a channel.
+     - minor
+     - The top's reach is 40 um. Two rows of clusters along the spine with
+       the column pitch derived from the reach, one cluster on
+       ``ring_clk`` in the ring node's region, and clusters added where the
+       free row area is still out of reach, each judged where its
+       footprint lands (Physical design, Spare cells).
+     - the spare report's reach on the final top (``make
+       check-spares-unit``) in the release 1.5 clean run (make signoff
+       --record)
    * - S1
      - core_rst_n falls alone while the router and the L2 side keep running.
        The gates drop fill_ready and res_valid at any phase of the clock, so
@@ -294,3 +351,20 @@ and abstract, recovery at SS with the delay cell added (``core_rst_n``
 arrives at most 300 ps into the 1,111-ps period), ``core_rst_n`` held
 inactive in shift, the depth of the tile's output conversion, and the lock
 check of an ECO configuration that includes its level's locked limits.
+
+Recomputed in the review of release 1.5 and found to close: every cell of
+the spare mix is in the RVT libraries and none is barred by the flow's
+dont_use list, the tile's 4 × 2 grid gives at most 29.0 um, tied spare
+outputs raise no structure finding (constant outputs are judged only at
+ports), the spare flops are not paired by equivalence and do not fail it
+while every other point is proved, the frozen clock-tree check follows a
+clock gate's clock input only (so a later change that ties the spare
+gate's enable high keeps the tree and the base layers), ``test_mode`` is
+constant in both modes (so the ring's spare gate adds no crossing), and the
+flow's hold repair can add delay on the reset branch to
+``u_core_rst_sync``, since the stream gates fix only their own nets. One of
+these did not hold on the layout: ``equiv`` on the tile's first routed
+layout with spares left the 8 spare flops' next states undecided (a spare
+flop holds behind its closed gate and has no partner in the synthesis
+netlist), so sign-off's reference netlist carries the spare stage's cells
+(Physical design, Spare cells, Equivalence).

@@ -15,8 +15,8 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts
 into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
 session logs and constraint comparisons into ``build/handoff/logs``. Each
-file name begins with its level (``LEVEL`` below). The views of this
-release were built by ``make handoff`` in the clean build of commit 45145c4,
+file name begins with its level (``LEVEL`` below). The views of release
+1.3 were built by ``make handoff`` in the clean build of commit 45145c4,
 right after its ``make signoff``, in 56 s at two threads, and all
 twelve stand-alone constraint files passed their comparison (largest
 difference 0.001 ps).
@@ -82,7 +82,7 @@ timing needs nothing more. A clock tree builder reads the groups as the
 insertion delay behind the pin when it balances the pin against other
 sinks, and ``report_clock_latency -include_internal_latency`` and
 ``report_clock_skew -include_internal_latency`` add them to the latency at
-the pin. The views of this release carry these rising-edge figures at a
+the pin. The views of release 1.3 carry these rising-edge figures at a
 transition of 0 ps.
 
 .. list-table::
@@ -141,11 +141,9 @@ The layout flow reads each level's constraints with a few margins of its
 own (``sdc/lra_unit.sdc``), which sign-off and the hand-off views do not
 carry. They stand for the difference between flat timing's port reference,
 the mean clock arrival over every register of the unit, and the top's own
-mean, from which sign-off counts. On the release 1.3 layout the flat
-reference comes 41.9 ps later at SS and 34.8 ps later at FF (about 30 and
-25 ps on release 1.2). The margins below were set on release 1.2 and kept,
-so at FF they cover about 10 ps less than the present gap: flat timing
-reads the results' hold 9.8 ps over zero rather than the 15 ps aimed at.
+mean, from which sign-off counts. On the release 1.5 layout the flat
+reference comes 40.2 ps later at SS and 35.1 ps later at FF (41.9 and
+34.8 ps on release 1.3, about 30 and 25 ps on release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +156,23 @@ reads the results' hold 9.8 ps over zero rather than the 15 ps aimed at.
      - 30 ps later
      - the budget from the top's mean
    * - Stream outputs, hold
-     - 25 ps longer
+     - 48 ps longer
      - 0 ps from the top's mean
    * - Scan outputs on ``core_clk``, hold
      - 20 ps longer
      - 0 ps from the top's mean
-   * - ``core_rst_n``, hold
-     - 25 ps later
-     - 0 ps from the top's mean
+   * - ``core_rst_n`` to ``res_valid`` and ``fill_ready``, hold
+     - minimum delay of 9 ps on the path
+     - the outputs' and the input's budgets
 
-The later hold of ``core_rst_n`` matches the output offset on its
-port-to-port path to ``res_valid`` and ``fill_ready``, whose two ends share
-the flat reference. At the reset synchronizers, its other ends, the flow
-is 25 ps more optimistic than sign-off, which on release 1.3 finds the
-removal of ``core_rst_n`` at the first synchronizer stage met by 0.2 ps at
-FF. Release 1.4 opens that margin with a delay cell on the branch of
-``core_rst_n`` to the core reset synchronizer, placed on the routed top and
-timed with the sign-off constraints. The flow keeps the offset, because
-release 1.3 must rebuild unchanged, so the next full layout of the top must
-time the reset synchronizers without it.
+The reset ports arrive in the flow as in sign-off, so the flow repairs the
+removal at both stages of the reset synchronizers as sign-off times it. The
+port-to-port path from ``core_rst_n`` through the handshake gates to
+``res_valid`` and ``fill_ready`` has the flat reference at both ends, and
+its minimum delay takes back the outputs' offset. The timer counts the
+launch clock's latency into that path's arrival and not into the minimum
+delay, so the flow in effect leaves the path's hold unchecked, and its flat
+hold at FF is open (README, Known limitations).
 
 The flow also repairs to hold margins of 15 ps (10 ps on the routed
 layout) and a setup margin of 10 ps (5 ps routed). With these margins the
@@ -649,6 +645,16 @@ netlists with no bit wrong.
      - the ring node
      - 84
 
+From release 1.5 the chains also carry the spare flops (Spare cells and
+metal-only changes), which the stitch takes in by place like any other.
+The tile's four chains hold its 8 spare flops between them, so each core
+chain of the top grows by the 8 of its tile and by the top's spare flops
+in its strip, one for each cluster there. Chain 8 grows by the one of the
+ring node's cluster. After the clock tree the top's part of each chain is
+ordered again by clock leaf, which changes the order of its flip-flops but
+not their number. The lengths above are those of release 1.3, which had no
+spare cells.
+
 Clock gates and test mode
 -------------------------
 
@@ -658,7 +664,9 @@ holds eight root gates, ``u_tile_cg0`` to ``u_tile_cg7``, one in front of
 each tile's clock pin, placed in one row four rows above the ``core_clk``
 pin. Each tile holds 76 local gates on its stage groups and register files,
 and the top's own registers have gates of their own (Barreleye-LRA
-specification, section Clocks, resets and test).
+specification, section Clocks, resets and test). The spare flops of each
+level stand behind a spare gate of their clock, whose enable is tied low
+(Spare cells and metal-only changes).
 
 A root gate is open while a job is active, while the synchronized core reset
 is asserted and for four ``core_clk`` cycles after its release, so that a
@@ -695,31 +703,50 @@ level, group and supply, are described in the Physical design document
 (Power) and built by ``make power-reports``. They count each SRAM at the
 assumed 3 mW in place of its typical view.
 
-Release 1.4
------------
+Spare cells and metal-only changes
+----------------------------------
 
-Release 1.4 changes one rule of the tiles' output conversion. A finite row
-sum that overflows BF16 now leaves as the largest finite value of its sign
-(0x7F7F or 0xFF7F) in place of an infinity (Interface of lra_unit, section
-Result stream). No result word is then an infinity, so the results no
-longer carry an infinity into the vector unit's later sums. NaN results are
-unchanged. A token whose *u* overflows in the adapter lane still has a NaN
-*v*, and its result words in the set that uses that *u* are still 0x7FC0.
+Both levels hold spare cells in their base layers, so that a later change
+can be made in metal only (Physical design, Spare cells). Nothing changes
+at the ports: the pins, port budgets, reset rules, clocks and power intent
+are those of a layout without spares, and the spares add leakage only.
+Their scan flip-flops lengthen the chains (Scan).
 
-The change is carried into the signed-off layouts of release 1.3 (commit
-45145c4) by an ECO. The ports, pins, abstract, port budgets, reset rules,
-clocks and power intent of both levels are those of release 1.3, and so are
-the tile's scan chains and clock tree. The tile's layout differs by a few
-gates at the row register inputs of the result bits, and its timing models
-are made again from the ECO layout. The ECO stage stops when the tile's
-clock latency differs from that of release 1.3 by more than 1 ps at any
-corner. In the clean ``make signoff`` of commit 5372117 the ECO tile's
-abstract equals release 1.3's and its clock insertion lies within 0.06 ps
-of it at every corner, and the hand-off views of both levels carry release
-1.3's insertion (top 297.9 to 413.2 ps at SS). The top's netlist is that of release 1.3 with one delay cell added
-on the branch of ``core_rst_n`` to the core reset synchronizer, and its GDS
-merges the GDS of the ECO tile. ``make handoff`` writes the views of
-release 1.4 from the ECO layouts of both levels.
+A metal-only change can use:
+
+* the clusters of 14 cells: two NAND2x1, two NOR2x1, two INVx1, an
+  AOI22x1, an OAI22x1, an AO22x1 (a 2:1 multiplexer with an inverter), an
+  XOR2x1, a BUFx2, a scan flip-flop SDFHx1, a TIELOx1 that ties every input
+  of the cluster low, and a TIEHIx1 left open for a constant one, all of
+  the ``_ASAP7_75t_R`` library, with every output open;
+* the spare flops, each on the scan chain and on the clock tree behind the
+  spare gate of its clock, whose enable is tied low, so that the flop sees
+  no clock edge in functional mode. A change that clocks a spare flop opens
+  that gate, for example by moving its enable onto a cluster's TIEHIx1,
+  which clocks every spare flop of that clock. The flop keeps its place in
+  the chain and the tree keeps its cells and sinks;
+* a cluster within 30 um of every placed standard cell in the tile and
+  within 40 um in the top (Manhattan distance between the cells' centres).
+
+In the netlist and DEF the spares are named ``spare_cNN_KIND``,
+the spare gates ``spare_gate_core_clk`` and, in the top,
+``spare_gate_ring_clk`` for the ring node's cluster, each beside its tie
+cell ``spare_gate_CLOCK_tie``. Every spare is FIXED. The inputs of a
+cluster are on the net ``spare_cNN_low``, from which a change takes the
+inputs that it uses.
+
+Release history
+---------------
+
+Release 1.3 (commit 45145c4) gave an infinity of the sign for a finite row
+sum that overflows BF16. Release 1.4 (commit 5372117) carried the
+saturating rule of the specification into the layouts of release 1.3 by an
+ECO, with the ports, pins, abstract, port budgets, reset rules, clocks and
+power intent of release 1.3, and with one delay cell added on the branch
+of ``core_rst_n`` to the core reset synchronizer. Release 1.5 lays out both
+levels again from synthesis with the rule in the RTL, the reset ports timed
+in the flow as in sign-off, and the spare cells. Its ports, pins, port
+budgets and reset rules are those of release 1.4.
 
 Estimates and model limits
 --------------------------

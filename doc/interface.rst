@@ -351,39 +351,33 @@ boundaries without losing or reordering rows.
 
 A result word is the token's row sum converted to BF16 as section Output
 conversion of the specification gives it, and the tile's ``out_data``
-carries the same words. Release 1.3 and release 1.4 differ only for a finite
-row sum that overflows BF16. The words of such rows, and of the NaN rows
-that an overflow can meet, are:
+carries the same words. A finite row sum that overflows BF16 leaves as the
+largest finite value of its sign, so no result word is an infinity. The
+words of such rows, and of the NaN rows that an overflow can meet, are:
 
 .. list-table:: Result words of overflowing rows
    :header-rows: 1
-   :widths: 36 24 20 20
+   :widths: 44 30 26
 
    * - Row
      - Word
-     - Release 1.3
-     - Release 1.4
+     - Value
    * - finite sum of token *t* that overflows, batch mode
      - bits [16\ *t* + 15 : 16\ *t*]
-     - 0x7F80, 0xFF80
      - 0x7F7F, 0xFF7F
    * - finite sum of token 0 that overflows, single-token mode
      - bits 15:0 (bits 127:16 are 0)
-     - 0x7F80, 0xFF80
      - 0x7F7F, 0xFF7F
    * - overflowing sum of token *t* whose entry or *v* is NaN
      - the token's word
-     - 0x7FC0
      - 0x7FC0
    * - token *t* in a set for which one of its *u* values overflowed
        (adapter on), any sum
      - the token's word
      - 0x7FC0
-     - 0x7FC0
 
 The two values of a row are for a positive and a negative sum. A *u* that
-overflows leaves the tile on ``ax_data`` as 0x7F80 or 0xFF80 in both
-releases. Every other result word is the same in both releases.
+overflows leaves the tile on ``ax_data`` as 0x7F80 or 0xFF80.
 
 Resets
 ------

@@ -97,10 +97,11 @@ Placement
 
 Tap cells (``TAPCELL_ASAP7_75t_R``) are placed every 25 um in each row and
 at both row ends, which keeps every cell within the 30 um that sign-off
-allows. Global placement is timing-driven
-with a target density of 0.68. After it the scan chains are stitched, every
-port gets a buffer, and the design rules are repaired before detailed
-placement. Signals route on M2 to M5, and the clock trunks on M4 and M5.
+allows. Global placement is timing-driven with a target density of 0.68.
+After it the spare cells are placed (Spare cells), the scan chains are
+stitched, every port gets a buffer, and the design rules are repaired before
+detailed placement. Signals route on M2 to M5, and the clock trunks on M4
+and M5.
 
 The placement stage stops when the constraints leave an endpoint, input or
 output untimed, when a constraint names an object that the netlist lacks,
@@ -557,12 +558,13 @@ the repeaters gather in the column, next to their sources.
 Global placement is timing-driven with a target density of 0.60. It weights
 the late nets but keeps none of the buffers that it tries on the way, which
 were half the top's placed cells when it kept them (see Cell census). The
-scan chains are stitched next, every port gets a buffer, and the design
-rules are repaired. The layout tool's own crosstalk cures are turned off in
-every repair of both levels, since no limit asks for them and sign-off
-times without crosstalk. On the release 1.1 top they were 13,242 of the
-18,407 buffers of this repair, at 33 to 46 um along the buses. Setup is repaired at this stage already, because most
-paths of the top cross an arm or a tile row and the buffers of the rule
+spare cells are placed next (Spare cells), the scan chains are stitched,
+every port gets a buffer, and the design rules are repaired. The layout
+tool's own crosstalk cures are turned off in every repair of both levels,
+since no limit asks for them and sign-off times without crosstalk. On the
+release 1.1 top they were 13,242 of the 18,407 buffers of this repair, at 33
+to 46 um along the buses. Setup is repaired at this stage already, because
+most paths of the top cross an arm or a tile row and the buffers of the rule
 repair are too weak for such distances. Detailed placement follows. Signals
 route on M2 to M7, and clock nets that reach no register on M4 to M7. Before
 routing, signal wires are estimated as M4 and M5, where the router puts the
@@ -582,6 +584,23 @@ starts and ends on the west edge. Each core chain holds 902 or 903 of the
 top's 7,213 flip-flops on ``core_clk`` (chain 7 holds 898) and the four chains
 of its tile. The two reset synchronizers are left out, since they reset
 asynchronously.
+
+Once the clock tree stands, the top's part of each chain is ordered again
+by clock leaf, as the tile's chains are (Tile, Scan), and so is the ring
+chain. The tiles' chains, the chain ends and the length of every chain
+stay as stitched. The leaves go to the chains in strips from west to east
+and are split only at a strip edge. Each chain takes the nearest leaf next,
+a step to a leaf that is clocked later at FF is priced at 5 um a ps, and
+within a leaf the nearest flip-flop comes next. The two stages of a
+synchronizer stay together, and a buffer or inverter that repair had put on
+an old hop is removed once it drives nothing. The walk along a chain follows
+buffers and inverters up to 12 deep and takes a scan input only at even
+parity, because the placement's repair can hang a scan hop behind the
+register's own functional inverter and an inverter of its own, or deep in a
+functional buffer tree. The output nets of the stream registers
+are dont_touch (Clock tree), so a scan hop from one of them into another
+register could not be padded for hold. Such a scan input gets a ``BUFx2``
+of its own (``stream_scan``), whose net repair can pad.
 
 Clock tree
 ~~~~~~~~~~
@@ -610,16 +629,36 @@ goes, and the rest leaves the port under names of its own (``tile_``)
 while a second tree is built for the top's sinks alone, at 233 to 273 ps.
 The tiles' tree then joins the port again.
 
+The spare gates leave the clock nets before either tree is built. A spare
+gate's flops lie all over the core, and with the gate on the net the
+builder balanced the tile pins and the top's registers to that branch: the
+latest tile pin came to 302 ps by the placement estimate, against 262 ps
+without it, and flat skew to 135 ps at SS. Once both trees stand, each
+spare gate joins the net below its clock's root buffer and gets a tree of
+its own (``clock_tree_synthesis -clk_nets``).
+
 A balance step after the tree puts a delay cell (BUFx4) ahead of every tile
 pin that is more than 10 ps earlier than the latest one, and, in up to
 eight rounds, below the top's root buffer ahead of each of the top's
 branches while the top's registers are more than 10 ps earlier than the
-latest tile pin plus the tile's insertion of 150 ps less 55 ps. The tile's
-insertion is taken as the flat clock check of the routed top reads it. On
-the release 1.3 layout the latest tile pin is at 260 ps and the top's
-registers at 365 ps by the placement estimate, after five delay cells.
+latest tile pin plus the tile's insertion of 150 ps less 34 ps. The tile's
+insertion is taken as the flat clock check of the routed top reads it. The
+routed top comes out about 21 ps earlier than the placement estimate, so
+the 34 ps of the estimate give a lead of about 55 ps on the routed layout.
 
-The top's registers stay about 40 ps ahead of the tiles' at SS, and the
+The delay cells take about 40 ps each at SS, and the wires to the tile pins
+are estimated, so on the extracted wires the tiles' registers lay up to
+40 ps apart. The route stage therefore balances the tile pins again, twice:
+on the extracted wires before its last repair, and on the final wires with
+one more routing pass of the changed nets. Each pin tries up to two delay
+cells beside the pin, the last of eight sizes, with four sizes of the leaf
+buffer that drives it, and keeps the choice that brings its registers
+nearest the latest of the tiles' earliest choices at SS. A tile's registers
+follow its pin by the tile view's clock tree path, which grows with the slew
+at the pin by about 0.3 ps a ps, so the choice is judged by the pin's
+arrival and that path at the pin's slew.
+
+The top's registers stay about 45 ps ahead of the tiles' at SS, and the
 registers of the stream outputs have a branch of their own, because design
 review S3 counts the result and ``fill_ready`` outputs from the edge at the
 ``core_clk`` port (1,111 − 35 − 555 = 521 ps for the results) while flat
@@ -641,33 +680,60 @@ head, four ``BUFx16f`` stages at points counted from the ``core_clk`` pin in
 the central column with about 500 um of wire between them, and leaf buffers
 sized to strips of up to 24 registers. The clock-tree stage puts in three
 ``BUFx4`` delay cells, and the route stage counts them again on the
-extracted wires, because the placement estimate puts the branch about
-30 ps late at SS. It tries every count within two of three, each with one
-of eight cells last, and keeps the one that leaves the outputs' hold at FF
-and S3 at SS the most over their aims, 12 ps and 18 ps by the flow's
-constraints. On the release 1.3 layout it took three cells, the last a
-``BUFx8``, and the result registers are clocked at 361 to 365 ps at SS and
-239 to 243 ps at FF, against tile register means of 374 to 409 ps and 232
-to 246 ps.
+extracted wires and once more on the final wires, because the placement
+estimate puts the branch about 30 ps late at SS and the wires of new delay
+cells are only estimated until they are routed. It tries every count within
+two of the present one, each with one of eight cells last, and keeps the one
+that leaves the outputs' hold at FF and S3 at SS the most over their aims by
+the flow's constraints, −14 ps and 18 ps. The hold aim stands for 12 ps
+flat: with the offset below the flow reads the outputs' hold 26 ps under
+flat timing. On the release 1.5 layout it took three cells, the last a
+``BUFx8``, and the result registers are clocked at 369.8 to 375.6 ps at SS
+and 244.2 to 248.5 ps at FF, against tile register means of 406.3 to
+410.0 ps and 249.0 to 258.7 ps.
 
-Flat timing's reference comes 41.9 ps later at SS and 34.8 ps later at FF
-than the top's own mean, which sign-off and the flow count from (about 30
-and 25 ps on release 1.2, 26 and 19 ps on release 1.1). The top's own tree
-and its 55 ps lead widened the gap, and the offsets below were kept from
-release 1.2, so the results' flat hold reads 9.8 ps where the flow's hold
-figure for them allowed for about 20. Once the tree stands, the flow constraints let every
-core input arrive 30 ps later for setup, and they hold the stream outputs
-25 ps and the scan outputs 20 ps longer than their budgets ask, on top of
-the flow's hold margin. The inputs keep their hold from the top's mean,
-because sign-off checks it there and it is the earlier reference, but for
-``core_rst_n``, whose port-to-port path through the handshake gates to
-``res_valid`` and ``fill_ready`` has the flat reference at both ends. It is
-held 25 ps later, which matches the output offset on that path. Taken from
-the flat reference, the inputs' hold left 37 fill inputs 3.2 ps short of
-sign-off's at FF on release 1.1. The budgets counted from the clock port are
-the design review's own, so the flow's S3 figure equals the flat one. With
-these margins the flow's final report of the top is clean, and the
-differences that remain are listed in the integration notes.
+Flat timing's reference comes 40.2 ps later at SS and 35.1 ps later at FF
+than the top's own mean on the release 1.5 layout, which sign-off and the
+flow count from (41.9 and 34.8 ps on release 1.3, about 30 and 25 ps on
+release 1.2). Once the tree stands, the flow constraints let every core
+input arrive 30 ps later for setup, and they hold the stream outputs 48 ps
+and the scan outputs 20 ps longer than their budgets ask, on top of the
+flow's hold margin. The inputs keep their hold from the top's mean, because
+sign-off checks it there and it is the earlier reference, and
+``core_rst_n`` keeps it too (Reset timing). Taken from the flat reference,
+the inputs' hold left 37 fill inputs 3.2 ps short of sign-off's at FF on
+release 1.1. The budgets counted from the clock port are the design
+review's own, so the flow's S3 figure equals the flat one. The stream
+outputs' offset makes the flow's final report of the top read their hold
+below zero, by design, and the differences that remain are listed in the
+integration notes.
+
+Reset timing
+~~~~~~~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` arrive in the flow exactly as in
+sign-off, so repair sees both stages of ``u_core_rst_sync`` and of the ring
+node's reset synchronizers as sign-off does. Up to release 1.4 the flow held
+``core_rst_n`` 25 ps later than sign-off after the tree, to match the
+stream outputs' hold offset on its port-to-port path. At the synchronizers
+that hid 25 ps, and sign-off found the removal at the first stage of
+``u_core_rst_sync`` met by 0.2 ps at FF on release 1.3. Release 1.4 opened
+it with a delay cell placed by hand on the routed top. No delay cell is
+placed by hand now.
+
+The path from ``core_rst_n`` through the handshake gates to ``res_valid``
+and ``fill_ready`` has flat timing's reference at both ends, where the
+outputs' offset of 48 ps would ask it for 56 ps. A minimum delay of 9 ps on
+that path alone takes the offset back. The timer counts the launch clock's
+latency into the path's arrival and not into that requirement, so in the
+flow the path is in effect not held. Flat timing at FF launches it from the
+reference's early arrival and captures it at the late one, about 39 ps
+apart, so it needs about 47 ps there and has about 38 ps. The form that
+holds it (``-ignore_clock_latency``, 19 ps) was tried on the release 1.5
+layout: it changed the top's hold repair, and the router then left three
+shorts at the corner of the west lower tile and the column's keep-out
+(245, 61 um). The flat hold of these two outputs is therefore open
+(``signoff/pending``).
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -709,9 +775,10 @@ Cell census
 level by class, at any stage (``CENSUS_STAGE``), and the top's repair
 buffers by the net group of the driver that they serve. Placed cells are all
 instances but taps, end caps, fill, tiles and SRAMs, as sign-off counts
-them. The figures below are from the final layouts of ``make signoff`` at
-commit 45145c4 (release 1.3); those of release 1.2 are in the run record of
-the area and power recovery and in brackets below.
+them. The spare cells are a class of their own (Spare cells), and the
+top's ``stream_scan`` buffers count with the hold buffers. The figures
+below are from the final layouts of release 1.5 (commit 1752f06), and those
+of release 1.3 (commit 45145c4), which had no spare cells, are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +787,8 @@ the area and power recovery and in brackets below.
      - ``lra_tile``
      - ``lra_unit``
    * - Logic from synthesis, and rebuilt by setup repair
-     - 13,355
-     - 19,609 (18,900)
+     - 13,364 (13,355)
+     - 19,468 (19,609)
    * - Tie cells
      - 0
      - 12
@@ -730,38 +797,41 @@ the area and power recovery and in brackets below.
      - 7,303
    * - Clock gates
      - 76
-     - 36 (8)
+     - 36
    * - Clock tree
-     - 411
-     - 545 (387)
+     - 422 (411)
+     - 654 (545)
    * - Hold buffers
-     - 1,483
-     - 8,310 (3,063)
+     - 2,665 (1,483)
+     - 4,894 (8,310)
    * - Port buffers, and the stream gates' copies
      - 671
-     - 609
+     - 605 (609)
    * - Repair buffers
-     - 728
-     - 8,181 (8,972)
+     - 742 (728)
+     - 9,500 (8,181)
+   * - Spare cells
+     - 114
+     - 774
    * - Placed cells
-     - 23,938
-     - 44,605 (39,254)
+     - 25,268 (23,938)
+     - 43,246 (44,605)
 
 The requirements estimate about 206,000 placed cells for the unit, 24,000
-for each tile and 14,000 for the top. The flat design has 8 × 23,938 +
-44,605 = 236,109 (230,758 in release 1.2, 262,012 in release 1.1). The tile holds 32 lanes, the
-most that the requirements accept, in 20,699 synthesized cells. Its hold
-buffers stand mostly on the inputs and on register-to-register paths
-through one inverter, since the scan chains now follow the clock leaves
-(Scan). The top's own logic is larger than planned because of the
-2,048-bit u store and the fill holding registers (27,045 synthesized
-cells), and its repair buffers serve nets that cross a tile row or an arm.
-Its hold buffers rose with the clock gates. They stand mostly on paths
-between registers behind different gates (the adapter's slices into its
-u word register, the fill buffer's second entry into its first, the
-activation holding registers into the weight path's scan hops), whose
-branches lie up to 40 ps apart, where the release 1.2 tree put every such
-pair on leaves a few picoseconds apart.
+for each tile and 14,000 for the top. The flat design has 8 × 25,268 +
+43,246 = 245,390 (236,109 in release 1.3, 230,758 in release 1.2), over the
+237,000 aimed at for release 1.5 (README, Known limitations). The tile
+holds 32 lanes, the most that the requirements accept. Its hold buffers
+came to 2,665, 1,299 of them on the adapter's register-to-register paths
+where release 1.3 had about 200, because the tree builder balanced the
+adapter's gated branches worse on this placement: the same flow without
+the spare stage gave 1,750 and with the spare gate off the tile's tree
+3,000 (run record of release 1.5). The top's own logic is larger than
+planned because of the 2,048-bit u store and the fill holding registers,
+and its repair buffers serve nets that cross a tile row or an arm. Its
+hold buffers fell from 8,310 to 4,894 with the chains ordered by clock
+leaf (Hold buffers of the top), and most of those left stand on the SRAMs'
+inputs.
 
 The top's repair buffers by net group, on the final layout, are below. Far
 is the distance from the driver to its farthest load, and spacing that
@@ -843,6 +913,303 @@ activation and weight arms between the repeater registers and the tiles.
 Keeping the long nets to M6 and M7, or to M4 to M7, left the detailed route
 with shorts on M6, which over the tiles is their own strap layer (run record
 of the area and power recovery).
+
+Hold buffers of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_causes.tcl`` sorts the hold buffers of a layout by cause.
+It reads a stage's DEF at FF, where hold repair puts its buffers, with the
+stage's SPEF or else the placement estimate, and takes each buffer by the
+worst hold path through it. The causes are:
+
+* paths that start at a reset port or a reset synchronizer;
+* paths from an input port or into an output port;
+* paths into or out of SRAM pins and tile pins, with the scan hops out of
+  a tile counted apart;
+* paths into the enable of a clock gate;
+* scan hops inside one clock leaf, across leaves behind one gate, and
+  across gated branches;
+* data paths between registers behind one gate, and across gates;
+* any other path.
+
+Buffers on no constrained path are counted apart.
+
+The report gives each cause with its largest groups and their launch and
+capture arrival, and the clock arrival of the registers behind each gate.
+A file beside it lists every buffer with its path and slack.
+
+On the layouts of release 1.3, which release 1.4 kept, the top held 8,310
+hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Hold buffers
+   * - Scan hops across gated branches
+     - 3,862
+   * - Into and from SRAM pins
+     - 2,567
+   * - Data across gates
+     - 972
+   * - Input ports (``fill_data``)
+     - 353
+   * - Into and from tile pins
+     - 287
+   * - Other causes
+     - 269
+   * - All
+     - 8,310
+
+The placement's stitch orders the chains by place alone, so many scan hops
+join registers behind different gates, whose branches lie up to 40 ps apart.
+The aim is at most 5,000 hold buffers in the top, so that the flat design
+with its spare cells stays at or below 237,000 placed cells. The first two
+attempts also moved clock pins and were dropped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Attempt
+     - Hold buffers
+     - Result
+   * - Chains by clock leaf, and one round of SRAM clock moves
+     - 3,455
+     - S3 at −1.6 ps and hold at FF at −6.4 ps
+   * - The same, and moves of the clock gates
+     - 4,233
+     - the flow's report clean, but flat skew at SS 121.1 ps against the
+       limit of 100 ps
+
+The third attempt, which the flow keeps, orders the chains by clock leaf
+after the tree (Scan) and moves no gate and no SRAM clock pin. On the
+release 1.5 layout (commit 1752f06) the top holds 4,894 hold buffers, 4,767
+of them on constrained paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Hold buffers
+   * - Into and from SRAM pins
+     - 3,283
+   * - Data across gates
+     - 602
+   * - Input ports (mostly ``fill_data``)
+     - 397
+   * - Scan hops across gated branches
+     - 231
+   * - Data behind one gate
+     - 184
+   * - Into and from tile pins
+     - 42
+   * - Other causes
+     - 28
+   * - All on constrained paths
+     - 4,767
+
+The scan hops across gated branches fell from 3,862 to 231. The SRAMs are
+clocked 12 to 42 ps after the registers that write them, so their inputs
+now hold two thirds of the buffers.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later change can be
+made in metal only. They are not in the RTL. A flow stage places them after
+global placement, at points derived from the rows, and they stay in the
+base layers from then on.
+
+Clusters
+~~~~~~~~
+
+A cluster holds 14 cells of the ``_ASAP7_75t_R`` library:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``nand2``
+     - NAND2x1
+     - 2
+   * - ``nor2``
+     - NOR2x1
+     - 2
+   * - ``inv``
+     - INVx1
+     - 2
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+   * - ``oai22``
+     - OAI22x1
+     - 1
+   * - ``ao22``
+     - AO22x1
+     - 1
+   * - ``xor2``
+     - XOR2x1
+     - 1
+   * - ``buf``
+     - BUFx2
+     - 1
+   * - ``sdfh``
+     - SDFHx1
+     - 1
+   * - ``tielo``
+     - TIELOx1
+     - 1
+   * - ``tiehi``
+     - TIEHIx1
+     - 1
+
+The cells stand in two rows of about equal width, widest first, in a
+footprint of 2.97 × 0.54 um. Each is named ``spare_cNN_KIND``, with ``_0``
+and ``_1`` after the kinds that come in pairs. Every input of the cluster
+is tied low by its TIELOx1 on the net ``spare_cNN_low``, the flop's D among
+them, and every output is left open. The TIEHIx1 is left open too, for a
+change that needs a constant one. The flop's SE is on ``scan_en``, its CLK
+on the spare gate of its clock, and its SI is left to the scan stitch.
+
+Spare gates
+~~~~~~~~~~~
+
+Each clock that has clusters gets one spare gate, ``spare_gate_CLOCK``, an
+ICGx2_ASAP7_75t_R, which is the cell behind the clock-gate wrapper
+``lra_clock_gate``. Its ENA is tied low by a TIELOx1 of its own
+(``spare_gate_CLOCK_tie``, net ``spare_gate_CLOCK_enable``), its SE is
+joined to ``test_mode`` as every other gate's is, its CLK is on the net of
+the clock port, and its GCLK drives the net ``spare_gate_CLOCK_clock``,
+which clocks every spare flop of that clock. The gate and its tie stand side
+by side at the free place nearest the middle of the clock's clusters. In
+functional mode the gated clock stays low, so the spare flops and the
+buffers behind the gate draw no clock power in operation. With
+``test_mode`` at 1 the gate is open and the spare flops shift. The tile has
+one spare gate, on ``core_clk``, and the top two, on ``core_clk`` and
+``ring_clk``.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Reach is the Manhattan distance from the centre of a placed standard cell
+to the centre of the nearest cluster that holds every kind. Its limit is
+30 um in the tile and 40 um in the top. A cluster lands at the nearest
+place on the site grid where its footprint is free, so the spare stage aims
+0.5 um inside the tile's figure and 1.5 um inside the top's, at 29.5 and
+38.5 um.
+
+The tile's eight clusters stand at the centres of the eight cells of a
+4 × 2 grid over its core of 117.18 × 57.51 um. A cell is 29.30 × 28.76 um,
+so no point of it lies farther than 14.65 + 14.38 = 29.03 um from its
+centre.
+
+In the top the lattice covers the spine between the tile rows, whose edges
+the stage takes from the tile instances: 60.75 to 153.63 um, or 92.88 um.
+Two rows of clusters stand a quarter of that height, *q* = 23.22 um, inside
+the edges (at 83.97 and 130.41 um), and each reaches the half of the spine
+on its side. A point of the spine then lies at most *q* from a row and half
+a column pitch *P* from a column, so *q* + *P*/2 must stay within 38.5 um,
+or *P* within 2 × (38.5 − 23.22) = 30.56 um. The columns share the core
+width of 636.66 um evenly, ceil(636.66 / 30.56) = 21 of them at
+*P* = 30.32 um, so the lattice holds 42 clusters on ``core_clk``. One more
+cluster, on ``ring_clk``, stands in the middle of the ring node's region
+(11.08, 107.19 um).
+
+The stage then samples the free row area, every 1 um in the tile and every
+2 um in the top, along the middle of every second row, leaving out tiles,
+SRAMs, keep-outs and fixed cells. While a sample lies farther than the aimed
+reach from every cluster, it draws candidates from all samples and from
+those still out of reach, takes the 20 that would reach the most such
+samples, judges each at the place where its footprint lands on the site
+grid, and adds a cluster on ``core_clk`` at the landing that reaches the
+most. Candidates are drawn from the samples out of reach as well because a
+fixed stride over all samples can step over a narrow channel on every row. In the top this brings clusters into the north-band channels
+beside the column's macros and into the fill and drain logic south of the
+spine, which the lattice leaves out of reach. The stage stops with an error
+when no landing that it tries reaches a sample still out of reach, or when
+more than 16 clusters in the tile or 40 in the top would be added.
+
+The clusters are placed over the global placement, and detailed placement
+then moves the other cells out of their way. The tile's spare stage places
+8 × 14 + 2 = 114 cells when the grid reaches every sample. The tree
+builder groups the sinks of a net within 25 um, and the spare flops stand
+about 30 um apart, so each normally takes a leaf buffer of its own, which
+the census counts with the clock tree.
+
+Chains, clock tree and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare cell is placed LOCKED, which the DEF writes as FIXED, so no
+later step moves it. The spares must keep their cell and place, but their
+flops' scan and clock pins are still rewired by the scan stitch, by the
+leaf order of the chains and by the tree builder, and the layout database
+refuses to disconnect a pin of a dont_touch instance. The spare cells are
+therefore dont_touch only around the steps that could remove, resize or
+move them, and each level runs its stages in this order:
+
+1. Global placement.
+2. The spare stage: clusters and spare gates placed LOCKED, their tie nets
+   (``spare_cNN_low``, ``spare_gate_CLOCK_enable``) dont_touch for good,
+   so that neither repair nor the tree builder buffers them.
+3. The scan stitch by location, which takes the spare flops into the
+   chains like any other flop and counts them in its record.
+4. Port buffers, then the spares marked dont_touch, rule repair (in the top
+   setup repair as well) and detailed placement. The marks are cleared
+   after the placement check.
+5. The clock tree. The spare gate stays where it stands, and the tree
+   builder buffers the spare flops as sinks of its net. The chains are then
+   ordered by clock leaf, the spare flops among the rest, and in the top
+   the stream registers' scan loads get their own buffers.
+6. The spares marked dont_touch again, before setup and hold repair. The
+   marks stay through routing and fill.
+
+No mark spans the stitch or the leaf order. The marks are set and cleared
+by ``flow/spare_marks.tcl``.
+
+Equivalence
+~~~~~~~~~~~
+
+The spare cells are not in the RTL, and in functional mode a spare flop
+holds its value behind its closed gate, so the equivalence check with the
+synthesis netlist finds no partner for it and leaves its next state
+undecided (seen on the tile's first routed layout with spares, 8 of 7,222
+registers). The spare stage therefore also writes the spare cells as it
+connected them, in Verilog (``build/LEVEL/spares.v``), and sign-off's
+reference netlist is the synthesis netlist with those cells added
+(``build/LEVEL/synth_spares.v``, made by ``flow/spares.mk``). Every other
+register is still compared with synthesis. The check against the RTL needs
+no change: the spare flops rest there on its random runs with the other
+points that it does not prove.
+
+Record and report
+~~~~~~~~~~~~~~~~~
+
+The spare stage writes ``build/LEVEL/spares.tsv``, one line a spare, with
+its cluster (``cNN``, or ``gate`` for a spare gate and its tie), clock,
+kind, instance, cell, place in database units and orientation. The spare
+report (``scripts/spare_report``, ``make check-spares-tile`` and ``make
+check-spares-unit`` in ``flow/spares.mk``) reads the final DEF of a level
+against that record. It lists each kind by count, each cluster with its
+centre and what it lacks, and the reach, and it fails when:
+
+* a cluster lacks a kind of the mix, or a clock with clusters has other
+  than one spare gate and one gate tie;
+* a spare of the record is missing from the layout, has another cell,
+  place or orientation, or is not FIXED, a spare of the layout is not in
+  the record, or the record gives a cell outside the mix;
+* the DEF lists another number of components than it declares, a cell has
+  no LEF macro, or a standard cell is not placed;
+* the reach is over 30 um in the tile or 40 um in the top, measured from
+  every placed standard cell to the centre of the bounding box of the
+  nearest cluster that holds every kind. Tiles, SRAMs, fill, decap, taps,
+  end caps and the spares themselves are left out.
+
+``make check-spares-fault`` removes the 14 components of cluster ``c03``
+from a copy of the tile's final DEF. The report must fail on it, with the
+cluster incomplete, its 14 spares missing and the reach over.
 
 Power
 -----
@@ -944,39 +1311,31 @@ assumed ones. The workload is simulated once for these reports and
 ECO
 ---
 
-Release 1.4 reaches the layouts by ECO. The base, the release 1.3 layout of
-both levels, is rebuilt by the unchanged flow, and ``make`` holds its final
-netlists and DEFs to committed checksums and its GDS files to committed
-layout digests before any ECO stage runs. Every ECO stage works on a copy
-under ``build/satfinite/`` and leaves the base's folders as they are.
-
-The tile's logical patch is made on the base netlist. The overflow arm of
-the result multiplexer has no net of its own there, so the patch generator
-simulates the cone of the row register inputs that load the result against
-the conversion rule and finds two existing nets whose AND is the overflow
-select. Two AND5 gates form the select for the batch bits (127:112) and the
-single-token bits (15:0), and 16 gates on the register inputs force the
-exponent's LSB low and the fraction high under it, 21 cells in all. No
-register, port, clock or gate is added, so the chains, the abstract and the
-top's netlist stay as they are.
+A change of the routed layouts runs through the ECO stages (``make
+eco-tile`` and ``make eco-unit`` in ``eco/eco.mk``), named by ``ECO_NAME``
+and given a change list for each level that it touches. The list adds
+cells and connects pins (``eco_cell`` and ``eco_connect``). Every stage
+works on a copy under ``build/eco/NAME/`` and leaves the base's folders as
+they are.
 
 The new cells are placed with every start cell locked. The fill is lifted
 for the legalizer and comes back wherever no new cell stands. One round of
-setup, hold and slew repair then runs with every start cell and net under
-``dont_touch``. The router moves standing wires to make way, fixed or not,
-so the changed nets are routed in a scratch session in which every other
-net with wires, the clock nets included, is special wiring, and where a held
-signal net hems in a changed net's pin, that net is routed again too. The
-routed nets are spliced into the patched DEF, and the final database is the
-base's own with the patched DEF's cells, fill and wiring applied. A level
-read back from DEF extracts with more via resistance at the pins (3.5 ps
-more clock insertion on the tile) than the database that the router wrote.
-The stage writes the DEF, netlist, SPEF and GDS, and the tile's views are
-made again one corner a session. The abstract must equal the base's, and
-the clock insertion of each view must lie within 1 ps of the base's, or the
-build stops before the top.
+setup, hold and slew repair can then run with every start cell and net
+under ``dont_touch``. The router moves standing wires to make way, fixed or
+not, so the changed nets are routed in a scratch session in which every
+other net with wires, the clock nets included, is special wiring, and where
+a held signal net hems in a changed net's pin, that net is routed again
+too. The routed nets are spliced into the patched DEF, and the final
+database is the base's own with the patched DEF's cells, fill and wiring
+applied. A level read back from DEF extracts with more via resistance at
+the pins (3.5 ps more clock insertion on the tile) than the database that
+the router wrote. The stage writes the DEF, netlist, SPEF and GDS, and the
+tile's views are made again one corner a session. The abstract must equal
+the base's, and the clock insertion of each view must lie within 1 ps of
+the base's, or the build stops before the top.
 
-The top's ECO is a delay cell (HB2xp67) on the branch of ``core_rst_n``
-that reaches only the two stages of ``u_core_rst_sync``, placed, timed with
-the sign-off constraints and routed in the same way. The top takes the ECO
-tile's views and GDS.
+Release 1.4 reached the layouts of release 1.3 this way: 21 cells on the
+existing nets of the overflow arm in the tile, and a delay cell (HB2xp67)
+on the branch of ``core_rst_n`` to ``u_core_rst_sync`` in the top. Release
+1.5 holds the overflow rule in its RTL and times the reset at its cause
+(Top, Reset timing), so its layouts carry neither.

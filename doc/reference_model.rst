@@ -124,10 +124,12 @@ normal BF16 values.
        off with S = 1, R = 64
      - random data
    * - single
-     - single-token, adapter on, S = 2, R = 3
-     - random data, with random values in the unused scale bytes
+     - three single-token jobs: adapter on with S = 2, R = 3 twice, adapter
+       off with S = 1, R = 1
+     - random data, with random values in the unused scale bytes, then the
+       directed overflow rows (section Overflow rows)
    * - extremes
-     - eight batch jobs with the adapter off, S = 1, R = 1 or 2
+     - ten batch jobs, S = 1, R = 1 or 2, the adapter off but in job 8
      - table below
    * - adapter_fp
      - four batch jobs with the adapter on, S = 2, R = 2, LSB_EXP = −40
@@ -168,10 +170,10 @@ normal BF16 values.
        across the limits.
    * - 3
      - 100
-     - Row 0 holds an exact sum for each token: ±(2^28 − 1) (rounds up to
-       infinity), 2^28 − 2^20 − 1 and −(2^28 − 2^20) (the largest finite
-       value of each sign), the ties 2^27 + 2^19 and 2^27 + 3 × 2^19, 1 and
-       2^30.
+     - Row 0 holds an exact sum for each token: ±(2^28 − 1) (rounds up
+       into overflow and saturates), 2^28 − 2^20 − 1 and −(2^28 − 2^20) (the
+       largest finite value of each sign without overflow), the ties
+       2^27 + 2^19 and 2^27 + 3 × 2^19, 1 and 2^30.
    * - 4
      - −150
      - Row 0 holds an exact sum for each token around the flush limit:
@@ -183,15 +185,25 @@ normal BF16 values.
        that every result is a signed zero.
    * - 6
      - 255
-     - The same with shifts of −11 and −519: results are signed infinities
-       or +0, and a negative sum shifted out entirely (−1) gives −infinity.
+     - The same with shifts of −11 and −519: results are the largest finite
+       value of either sign or +0, and a negative sum shifted out entirely
+       (−1) gives 0xFF7F.
    * - 7
      - 255
      - Activation scales of 118 to 136 and weight scales that put *ew* + *ea*
        in 236 to 262 (shifts of −257 to −283) for rows 0 to 11 and in 250
        to 290 for rows 12 to 15, which cross −256. Weights are positive or
        zero and so are the activations of tokens 0 to 3, whose results are
-       all +0. Tokens 4 to 7 give −infinity.
+       all +0. Tokens 4 to 7 give 0xFF7F.
+   * - 8
+     - 100
+     - The directed overflow rows in batch mode, adapter on (section
+       Overflow rows).
+   * - 9
+     - 255
+     - Rows far above the overflow limit: every block shifts by −11, and
+       two lanes of each token carry sums from ±1 to ±43,008 units, with a
+       NaN row and six random rows.
 
 Adapter corner cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -239,6 +251,29 @@ extremes, so that the blocks shift out.
 Each B value is chosen from the median u of its rank so that the products
 B × u of tokens 0 to 3 lie between 2^−1 and 2^11, which gives window
 shifts of −257 to −272, and those results are +0.
+
+Overflow rows
+~~~~~~~~~~~~~
+
+The directed overflow rows run at LSB_EXP = 100, where a leading one at bit
+27 of the window has the biased exponent 254. Each bit position that a
+row's sums use is one block, whose weight scale shifts an FP4 weight of
+±0.5 in the token's lane onto that bit, so every sum is exact. The rows
+reach *E* = 254 without and with the rounding carry into 255, *E* = 253
+with a carry that stays finite, *E* = 255 exactly and with a carry, sums
+far above the limit, the saturated 48-bit sum of either sign, and rows
+below the limit and zero for control. Further rows add a *v* of 1 or ±2^46
+LSBs of the window, so that the row sum and *v* tie, carry, saturate and
+cancel, and in others a NaN block meets an overflowing sum. A token whose
+*u* must overflow takes A values of 0x7F7F and 2^119 in rank 12 against
+activations of 1, so that *u* is 0x7F7F8000, a tie that rounds to an
+infinity in BF16, and its results are NaN.
+
+Job 8 of extremes holds eight such rows in batch mode, with token 7's *u*
+overflowing. Job 1 of single holds 24 rows in each of two sets, and every
+row of the second set has an overflowing *u*. The tile case tile_overflow
+takes the same rows in tile 6. The model's self-checks confirm that every
+directed row reaches its condition.
 
 Tile cases
 ----------
@@ -306,16 +341,23 @@ Tile cases
    * - tile_high
      - 0
      - 255
-     - 5 rows with the adapter off whose scale sums *ew* + *ea* lie in 236 to
-       262, 489 to 508, 0 to 30, 255 to 290 and 0 to 508. Weights are
-       positive or zero, and so are the activations of tokens 0 to 3, so a
-       block shifted out leaves +0 there and −1 for a negative block sum.
+     - 7 rows with the adapter off. In the first five the scale sums
+       *ew* + *ea* lie in 236 to 262, 489 to 508, 0 to 30, 255 to 290 and 0
+       to 508. Weights are positive or zero, and so are the activations of
+       tokens 0 to 3, so a block shifted out leaves +0 there and −1 for a
+       negative block sum. The last two are the directed rows of job 9 of
+       extremes, far above the overflow limit.
+   * - tile_overflow
+     - 6
+     - 100
+     - The directed overflow rows of job 1 of single, 48 single-token rows
+       with the adapter on in two sets (section Overflow rows).
 
 A tile case has a single LSB_EXP, and no value of it gives both BF16
 overflow and flush to zero, because the leading one of a 48-bit sum takes
 only 48 positions while 254 exponents lie between the two limits.
-tile_window therefore shows flush to zero and saturation, tile_high shows
-BF16 overflow at LSB_EXP = 255, and the unit case extremes covers both
+tile_window therefore shows flush to zero and saturation, tile_high and
+tile_overflow show BF16 overflow, and the unit case extremes covers both
 limits and LSB_EXP at −256.
 
 In tile_fp_nan the other rank of each job sums 1, one term *p* and −1 in

@@ -170,17 +170,14 @@ precedence over every other case. There are no subnormal results.
      - +0 (0x0000)
    * - *E* ≤ 0
      - zero of the sign (0x0000, 0x8000)
-   * - *E* ≥ 255, release 1.4
+   * - *E* ≥ 255
      - largest finite value of the sign (0x7F7F, 0xFF7F)
-   * - *E* ≥ 255, release 1.3
-     - infinity of the sign (0x7F80, 0xFF80)
    * - otherwise
      - the sign, *E* and the seven bits below the leading one
 
-Release 1.4 differs from release 1.3 in the overflow row alone. The rounding
-of *u* to BF16 at the set boundary (section Adapter) is the same in both
-releases and still gives an infinity on overflow, which makes the token's
-*v* NaN.
+No result is an infinity. The rounding of *u* to BF16 at the set boundary
+(section Adapter) does not saturate. It gives an infinity on overflow,
+which makes the token's *v* NaN and its result 0x7FC0.
 
 Adapter program
 ---------------

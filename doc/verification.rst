@@ -129,14 +129,17 @@ cycles, or when simulated time reaches 5 ms.
      - ``+test=single +case=single``
      - Single-token mode, the adapter on, S = 2, R = 3. Inside each set, the
        first result beat of row group *g* + 1 must be taken at most 256
-       cycles after the first result beat of row group *g*.
-     - R8, R11
+       cycles after the first result beat of row group *g*. Two more jobs
+       hold the directed overflow rows in single-token mode and rows far
+       above the overflow limit.
+     - R8, R11; specification, Output conversion
    * - extremes
      - ``+test=extremes +case=extremes``
-     - Eight batch jobs: maximum products of both signs in every lane, NaN
+     - Ten batch jobs: maximum products of both signs in every lane, NaN
        activations and scales, accumulator saturation, BF16 overflow and
-       flush to zero, LSB_EXP at −256 and +255, and block shifts of −257 to
-       −283, which must leave nothing in the window.
+       flush to zero, LSB_EXP at −256 and +255, block shifts of −257 to
+       −283, which must leave nothing in the window, the directed overflow
+       rows in batch mode and rows far above the overflow limit.
      - R1; specification, Arithmetic
    * - adapter_fp
      - ``+test=adapter_fp +case=adapter_fp``
@@ -319,8 +322,13 @@ for the adder latency that paces them.
        264 + L.
      - specification, Alignment and Output conversion
    * - ``+case=tile_high``
-     - LSB_EXP = 255 with shifts from −519 to −11, among them −283 to −257.
-     - specification, Alignment
+     - LSB_EXP = 255 with shifts from −519 to −11, among them −283 to −257,
+       and rows far above the overflow limit.
+     - specification, Alignment and Output conversion
+   * - ``+case=tile_overflow``
+     - The directed overflow rows in single-token mode, in two sets, the
+       second with an overflowing *u* in every row.
+     - specification, Output conversion
 
 Assertions
 ----------
@@ -419,93 +427,88 @@ adapter credits behind a gate that closes with the last U word
 store's slice gates with the per-pair select removed
 (``u_store_slice_no_select.patch``, the workload misses at result beat 0).
 
-Saturating output conversion (release 1.4)
-------------------------------------------
+Overflow
+--------
 
-Release 1.4 runs the locked testbenches unchanged. The ECO's case generator
-runs the reference model with the changed overflow rule and writes every
-case of both levels again into the ECO's own cases, and each ECO bench run
-reaches its case there by a relative ``+case`` path (design review R19).
-``tests/cases`` keeps the cases of release 1.3, so ``make test`` still
-checks the base. In the ECO's cases ``tile_high`` expects 0x7F7F and 0xFF7F
-where release 1.3 expects 0x7F80 and 0xFF80.
-
-The directed overflow rows below are run with sums of both signs. *E* is
-the biased exponent of the specification, section Output conversion.
+The directed overflow rows (reference model, Overflow rows) are run with
+sums of both signs. *E* is the biased exponent of the specification,
+section Output conversion.
 
 .. list-table:: Directed overflow rows
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 55 45
 
    * - Row
-     - Release 1.4
-     - Release 1.3
+     - Result
    * - *E* = 254 after rounding, no carry
      - the normal value of *E* = 254
-     - the same
    * - *E* = 254 before rounding, with the carry into 255
      - 0x7F7F, 0xFF7F
-     - 0x7F80, 0xFF80
    * - *E* = 255 exactly
      - 0x7F7F, 0xFF7F
-     - 0x7F80, 0xFF80
    * - *E* far above 255 through a large L
      - 0x7F7F, 0xFF7F
-     - 0x7F80, 0xFF80
    * - the saturated 48-bit sum (2^47 − 1 and −2^47) with *E* of 255 or
        more
      - 0x7F7F, 0xFF7F
-     - 0x7F80, 0xFF80
    * - a NaN entry with an overflowing sum
-     - 0x7FC0
      - 0x7FC0
    * - a token whose *u* overflows (adapter on)
      - ``ax_data`` 0x7F80 or 0xFF80, the token's results 0x7FC0
-     - the same
 
-The tile bench takes one new run, ``tile_overflow`` (single-token mode,
-L = 100, tile 6). Its first set holds 24 directed rows, among them *E* = 253
-with a carry that stays finite, the sum of the row and *v* tying, carrying,
-saturating and cancelling, and a zero and an ordinary row for control. Its
-second set repeats the rows with a *u* that rounds to an infinity, so that
-every row is NaN. In batch mode the block shifts keep a tile's sums below
-about 2^21, so the 254/255 boundary and the saturated sum are reached in
-batch mode at the unit level only. The tile's batch rows (*E* up to 397, and
-a weight scale of 255 with overflowing sums) go into the ECO copy of
-``tile_high``, and ``tile_fp`` keeps its batch case of an overflowing *u*.
-The unit bench already has 12 runs, the most that sign-off takes, so its
-overflow jobs go into the ECO's copies of ``extremes`` (batch mode, jobs 8
-and 9) and ``single`` (single-token mode, jobs 1 and 2), and every unit run
-reads the ECO's cases. Each ECO sign-off configuration has a ``[[fault]]``
-that reverses the change, so that the overflow arm gives the infinity
-again. It fails ``tile_overflow`` at the tile and ``extremes`` at the unit.
-The case generator also checks that every result that changed between the
-releases is a release 1.3 infinity that became the largest finite value,
-and that release 1.3's model still gives the committed cases.
+The tile's run ``tile_overflow`` (single-token mode, L = 100, tile 6) holds
+24 directed rows in its first set, among them *E* = 253 with a carry that
+stays finite, the sum of the row and *v* tying, carrying, saturating and
+cancelling, and a zero and an ordinary row for control. Its second set
+repeats the rows with a *u* that rounds to an infinity, so that every row
+is NaN. The unit bench already has 12 runs, the most that sign-off takes,
+so its overflow rows are jobs of ``extremes`` (batch mode, jobs 8 and 9)
+and ``single`` (single-token mode, jobs 1 and 2). The batch rows at the
+254/255 boundary and the saturated sum are reached at the unit level,
+and ``tile_high`` holds batch rows far above the limit.
 
-Sign-off of the ECO tile proves its final netlist equal to the patched RTL
-synthesized again by the flow's synthesis script, and equal to the patched
-RTL itself. ``make satfinite-checks`` runs the project's own checks again
-on the ECO layouts of both levels, with the ECO's netlists, parasitics and
-cases:
+Both sign-off configurations have a ``[[fault]]`` that reverses the rule
+(``tests/faults/overflow_infinity.patch``), so that the overflow arm gives
+an infinity again. It must fail ``tile_overflow`` at the tile and
+``extremes`` at the unit. ``make check-overflow-fault`` runs the tile's
+sign-off faults, this one among them.
 
-* flat timing across the hierarchy and flat clock insertion and skew, with
-  the stream outputs timed from the port;
-* the stream ports' registers, cells and wires;
-* the scan shift through every chain, whose order the ECO leaves as the
-  base's placement stitched it;
-* the four-state reset simulation of the patched RTL and of the ECO
-  netlists;
-* the SLVT share;
-* the full-load and idle power.
+Spare cells
+-----------
 
-In ``make signoff``, ``make check-base-identity`` compares the rebuilt base
-with release 1.3 before the ECO stages start.
-``make check-base-identity-fault`` runs the same comparison on a base with
-one cell moved, where it must stop (design review R18). The tile's ECO
-stage compares the ECO tile's clock latency with that of release 1.3 at SS,
-TT and FF and stops at a difference over 1 ps (R20). The frozen check of
-both ECO sign-offs starts from the base's final DEF (R21).
+The spare cells (Physical design, Spare cells) are not in the RTL, and the
+benches do not see them. ``make check-spares-tile`` and ``make
+check-spares-unit`` run the spare report (``scripts/spare_report``) on the
+final DEF of each level against the record that the spare stage wrote.
+``make check-spares-fault`` runs it on a copy of the tile's final DEF
+without cluster ``c03``, where the report must fail and name the cluster as
+incomplete, its 14 spares as missing and the reach as over. All three run
+in ``make checks`` in ``make signoff``.
+
+The spare flops sit on the scan chains, so the scan shift check of each
+level (``make check-scan-tile``, ``make check-scan-unit``) shifts through
+them with the chain lengths that the stitch recorded, the spare flops
+included.
+
+In functional mode the spare gates are shut, so the spare flops get no
+clock edge. The flat clock check (``scripts/clock_flat``) leaves registers
+without a clock edge out of insertion and skew only where they match
+``CLOCK_GATED_OFF`` (``*spare_c*_sdfh``) and fails on any other. Run on the
+tile with a pattern that matches nothing, it stopped at
+``spare_c00_sdfh/CLK``.
+
+Sign-off's ``constrained`` check reads the scan inputs that follow the
+spare flops as timed in no mode, because its timer holds a spare gate's
+output constant in shift as well, where ``test_mode`` opens the gate. That
+item stands on the pending list with a ``tool:`` reason. The flow times
+these hops with ``test_mode`` free and repairs their hold, and the scan
+shift check shifts through them.
+
+Sign-off's equivalence check compares the layout with the synthesis
+netlist to which the spare stage's cells are added (Physical design, Spare
+cells), since a spare flop held behind its shut gate has no partner in
+synthesis. The check against the RTL leaves the spare flops to its random
+runs.
 
 Not covered here
 ----------------
