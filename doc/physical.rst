@@ -656,7 +656,10 @@ buffer that drives it, and keeps the choice that brings its registers
 nearest the latest of the tiles' earliest choices at SS. A tile's registers
 follow its pin by the tile view's clock tree path, which grows with the slew
 at the pin by about 0.3 ps a ps, so the choice is judged by the pin's
-arrival and that path at the pin's slew.
+arrival and that path at the pin's slew. Each pass of detailed routing
+that leaves violations is followed by up to two rounds in which the nets
+named in the violations lose their wires and are routed again with the
+others standing; the release 1.5 layout needed none.
 
 The top's registers stay about 45 ps ahead of the tiles' at SS, and the
 registers of the stream outputs have a branch of their own, because design

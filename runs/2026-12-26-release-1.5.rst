@@ -175,6 +175,63 @@ builder balances the adapter's gated branches on each placement. The flat
 count is 8 × 25,268 + 43,246 = 245,390 placed cells against 237,000
 (pending). The spare mix and grid were not cut.
 
+Release build
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean clone of
+1752f06 with an empty build folder reached the end of the top's sign-off
+after 105 min. Its final DEFs equal those of the scratch build byte for
+byte.
+
+.. code-block:: text
+
+   SIGNOFF OPEN lra_tile (not signed off): 27 passed; open: constrained; not applicable: frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF FAIL lra_unit (not signed off): 28 passed; failed: levels; open: constrained; not applicable: frozen, antenna, rebuilt, record
+
+``levels`` read the tile's ``--release`` report, which had been run into
+the same build while the top was signed off, and which fails on the open
+row. With that report moved aside, ``signoff run signoff/lra_unit.toml
+--only levels`` reads the tile's own report and gives OPEN. The make target
+stopped at the failure, so its remaining steps were run by hand on the same
+build: ``make -k checks``, ``make census-tile census-unit hold-causes``,
+``make power-reports`` and ``make stream-table``. ``make handoff`` wrote
+both levels' views in 2 min at two threads, and the twelve stand-alone
+constraint files agree with the project's within 0.001 ps.
+
+Sign-off's figures for the top: setup +55.8 ps at SS, hold +9.8 ps at FF,
+shift setup +409.8 ps, worst removal +24.5 ps at FF and +37.7 ps at TT
+(the ring reset synchronizer's second stage), recovery +233.8 ps at SS,
+static drop 1.24% at ``u_asc_ram``, coverage 100% and 99.5%, mutants 93.3%
+and 95%, 8.018 products per lane and cycle. The tile: setup +59.7 ps,
+hold +13.6 ps, drop 0.28%, coverage 100% and 100%, mutants 100% and 95%.
+
+``constrained`` reads 8 scan inputs in the tile and 16 ports and scan
+inputs in the top as timed in no mode; they follow spare flops, whose
+clock pins the sign-off timer reads as tied in shift as well as in func.
+``signoff run signoff/lra_tile.toml --release`` on the same build gave
+SIGNOFF FAIL with 28 checks passed and only ``constrained`` failed. The
+top's ``--release`` run was stopped unfinished: the same row fails it, and
+its other checks are those of the run above.
+
+The project's checks on that build: reset four-state, scan shift, SLVT
+share (0%), flat clock, workload activity, idle power (3.10 mW idle, 3.5%
+of 89.31 mW at full load), the spare reports, the spare fault run, the power
+reports and the stream table pass. Flat timing fails only on ``res_valid``:
+
+.. code-block:: text
+
+   flat timing: func   SS  setup        47.2        0.0      0
+   flat timing: func   FF  hold         -9.7       -9.7      1
+   flat timing: shift  SS  setup       409.1        0.0      0
+   flat timing: shift  FF  hold         -0.5       -0.5      1
+   clock flat: SS insertion 415.0 ps (limit 595), skew 70.3 ps (limit 100)
+
+A session of the power report's own script, with ``report_power`` on the
+spare cells, shows the spare gates' outputs and the spare flops switching
+nothing at full load or idle; each spare gate's clock input draws 0.31 to
+0.33 uW inside the gate at full load. That session is not part of the
+build.
+
 What stays open
 ---------------
 

@@ -79,3 +79,17 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-26 10:37,lra_unit,signoff,0.0741,0.000,0.0116,0,0,135112.0,56.0,make signoff on a clean clone of 5372117: lra_unit_satfinite SIGNOFF PASS with --record (31 checks); removal at u_core_rst_sync +32.3 ps at FF; 89.20 mW full load and 3.12 mW idle
 2026-12-26 10:51,lra_tile,release,0.0693,0.000,0.0138,0,0,6739.0,65.9,signoff run --release on the clean build of 5372117: lra_tile_satfinite SIGNOFF PASS (30 checks)
 2026-12-26 11:52,lra_unit,release,0.0741,0.000,0.0116,0,0,135112.0,56.0,signoff run --release on the clean build of 5372117: lra_unit_satfinite SIGNOFF PASS (32 checks)
+2026-12-26 13:30,lra_tile,final,0.0498,0.000,0.0152,0,0,6739.0,67.2,release 1.5 tile with 8 spare clusters (114 spares; reach 28.97 um); 2665 hold buffers; equiv left the 8 spare flops undecided until the reference netlist carried the spare cells
+2026-12-26 13:50,lra_tile,final,,,,0,0,6739.0,,scratch: the same flow without the spare stage; 1750 hold buffers
+2026-12-26 14:00,lra_tile,final,,,,0,0,6739.0,,scratch: spare gate off the tile's tree and given its own; 3000 hold buffers; not kept
+2026-12-26 13:40,lra_unit,final,0.0081,0.000,0.0015,0,0,135112.0,,first top with 55 spare clusters and chains by clock leaf; 4620 hold buffers; flat skew 135.1 ps at SS; results' flat hold -11.9 ps
+2026-12-26 13:58,lra_unit,final,0.0079,0.000,0.0016,0,0,135112.0,,tile pins balanced again on extracted wires by arrival; flat skew 108.0 ps
+2026-12-26 14:08,lra_unit,final,,,,0,0,135112.0,,tile pins balanced by the view's clock tree path at the pin's slew; flat skew 109.0 ps
+2026-12-26 14:20,lra_unit,final,0.0236,0.000,0.0165,0,0,135112.0,,spare gates off both trees; final pass on the final wires; flat skew 102.4 ps; S3 +23.6 ps; 5243 hold buffers
+2026-12-26 14:35,lra_unit,final,-0.0156,-1.467,0.0046,0,0,135112.0,,trunk lead 34 ps and stream offset 48 ps; flat skew 77.3 ps; S3 -15.6 ps
+2026-12-26 14:55,lra_unit,route,,,,,3,135112.0,,stream offset 28 ps and the reset's minimum delay with -ignore_clock_latency; three shorts at (245 61) um left by detailed routing (also with -spread_off_track); not kept
+2026-12-26 15:15,lra_unit,final,0.0130,0.000,-0.0128,0,0,135112.0,,offset 48 ps with the tune's hold aim at -14 ps and a second tune on the final wires; flat skew 77.3 ps; S3 +13.0 ps; equiv found u_drain.data[9] changed by the scan order's chain end
+2026-12-26 15:40,lra_unit,final,0.0151,0.000,-0.0213,0,0,135112.0,,chain end moved only at a repeater of its own (1752f06); flat skew 70.3 ps; S3 +15.1 ps; 4894 hold buffers; flow hold negative only at the stream outputs by their offset
+2026-12-26 17:32,lra_tile,signoff,0.0597,0.000,0.0136,0,0,6739.0,67.2,make signoff --record on a clean clone of 1752f06: lra_tile SIGNOFF OPEN (27 passed; constrained open on the tool row for the spare flops)
+2026-12-26 17:32,lra_unit,signoff,0.0558,0.000,0.0098,0,0,135112.0,55.9,make signoff --record on a clean clone of 1752f06: lra_unit 28 passed; constrained open; levels FAIL on the tile's --release report run beside it (OPEN with the tile's own report); worst removal +24.5 ps at FF
+2026-12-26 16:40,lra_tile,release,0.0597,0.000,0.0136,0,0,6739.0,67.2,signoff run --release on the clean build of 1752f06: lra_tile SIGNOFF FAIL (28 passed; constrained failed on the tool row); the top's --release run was stopped unfinished
