@@ -318,11 +318,13 @@ proc record {cluster clock kind inst} {
 }
 
 # Each clock gets one spare gate amid its clusters, on the clock port's net
-# like the other gates, with its functional enable on a tie cell of its own
-# and its test enable on test_mode.
+# like the other gates, with both its functional and its test enable on
+# test_mode: the gate is open exactly in test mode, so the spare flops shift
+# in their chains and draw no clock power in operation. A metal-only change
+# that brings a spare flop into function moves the functional enable onto
+# the cluster's tie-high cell or onto a functional enable.
 set gate_nets [dict create]
 set gate_master [$db findMaster $spare_gate_cell]
-set tie_master [$db findMaster TIELOx1$spare_library]
 foreach clock [lsort -unique [lmap cluster $clusters {lindex $cluster 2}]] {
   set members {}
   foreach cluster $clusters point $points {
@@ -332,21 +334,17 @@ foreach clock [lsort -unique [lmap cluster $clusters {lindex $cluster 2}]] {
   }
   set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 0}]] / [llength $members]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
-  set width [expr {[$gate_master getWidth] + [$tie_master getWidth]}]
+  set width [$gate_master getWidth]
   lassign [free_spot $x $y $width 1] x0 y0
   take $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
   set gate [place_spare spare_gate_$clock $gate_master $x0 $y0]
-  set tie [place_spare spare_gate_${clock}_tie $tie_master [expr {$x0 + [$gate_master getWidth]}] $y0]
-  set enable [new_net spare_gate_${clock}_enable]
-  [$tie findITerm L] connect $enable
-  [$gate findITerm ENA] connect $enable
+  [$gate findITerm ENA] connect [port_net_of test_mode]
   [$gate findITerm SE] connect [port_net_of test_mode]
   [$gate findITerm CLK] connect [port_net_of $clock]
   set gated [new_net spare_gate_${clock}_clock CLOCK]
   [$gate findITerm GCLK] connect $gated
   dict set gate_nets $clock $gated
   record gate $clock icg $gate
-  record gate $clock icg_tie $tie
 }
 
 # every input of a cluster on its tie-low cell, the flop on scan_en and the
@@ -410,7 +408,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 close $netlist
 global_connect
 foreach net [$block getNets] {
-  if {[string match spare_*_low [$net getName]] || [string match spare_gate_*_enable [$net getName]]} {
+  if {[string match spare_*_low [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
