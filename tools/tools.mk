@@ -13,7 +13,8 @@ layout = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&
 
 # tool settings at the stage scripts' hook points
 export HOOK_before_repair := tools/hooks/before_repair.tcl
-LAYOUT_HOOKS := $(HOOK_before_repair)
+export HOOK_hold_repair := tools/hooks/hold_repair.tcl
+LAYOUT_HOOKS := $(HOOK_before_repair) $(HOOK_hold_repair)
 
 EQUIVALENCE_JOB := tools/eqcheck.yml
 
