@@ -62,6 +62,12 @@ proc route_details {} {
   }
 }
 
+# Options of the hold repair on the global routes and the extracted wires,
+# from the tool's hook, so that these rounds mend only the ends below the
+# margin and leave the ends that the clock tree stage already holds.
+set hold_repair_options {}
+hook hold_repair
+
 # global route
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
@@ -75,7 +81,7 @@ if {$route_repair_design} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin {*}$route_setup_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -101,7 +107,7 @@ if {$routed_repair_design} {
 if {$routed_setup_repair} {
   repair_timing -setup -setup_margin $routed_setup_margin {*}$route_setup_options
 }
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -138,3 +138,10 @@ early-tile: $(TILE)/place.odb
 $(TILE)/place.png: $(TILE)/place.odb
 	DEF=$(TILE)/place.def PICTURE=$@ MACRO_LEFS= QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(TILE)/picture.log 2>&1
+
+# hold buffers of the tile by cause, at one stage, as hold-causes does for the top
+.PHONY: hold-causes-tile
+hold-causes-tile:
+	mkdir -p $(TILE)/reports
+	$(TILE_ENV) STAGE=$(HOLD_STAGE) SETTINGS=flow/tile_settings.tcl REPORT=$(TILE)/reports/hold_causes_$(HOLD_STAGE).txt \
+	  $(call layout,scripts/hold_causes.tcl,$(TILE)/hold_causes_$(HOLD_STAGE).log)

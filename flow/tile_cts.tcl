@@ -61,6 +61,119 @@ foreach corner $timing_corners {
   report_clock_latency -scenes $corner
 }
 
+# gated branches balanced for hold
+# The builder balances each gated branch on its own, so a branch whose
+# registers launch data into the registers of another gate can be clocked
+# several ps ahead of it, and every such register-to-register path then
+# takes a hold buffer. The launch branches are delayed at their gate's clock
+# pin to the capture branches they feed, read on the hold paths within the
+# margin at FF.
+proc branch_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return free
+    }
+    set cell [[$driver getInst] getMaster]
+    if {[string match ICG* [$cell getName]]} {
+      return [string map {\\ ""} [[$driver getInst] getName]]
+    }
+    if {![regexp {^(BUF|INV)} [$cell getName]]} {
+      return free
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc gate_latencies {} {
+  set times [dict create]
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
+    dict lappend times [branch_gate $inst] [get_property $pin arrival_min_rise]
+  }
+  set means [dict create]
+  dict for {gate values} $times {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc hold_pairs {margin} {
+  set pairs [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    if {[get_property $start is_port] || [get_property $end is_port] || [string match */SI [get_full_name $end]]} {
+      continue
+    }
+    set launch [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    set capture [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {[string match spare_* [$launch getName]] || [[$capture getMaster] isSequential] == 0} {
+      continue
+    }
+    set from [branch_gate $launch]
+    set to [branch_gate $capture]
+    if {$from ne $to && $from ne "" && $to ne ""} {
+      dict incr pairs "$from $to"
+    }
+  }
+  return $pairs
+}
+
+set block [ord::get_db_block]
+for {set round 0} {$round < $branch_balance_rounds} {incr round} {
+  set means [gate_latencies]
+  set pairs [hold_pairs $hold_margin]
+  # each launch gate's delay: up to its latest capture partner, with no
+  # delay for a gate that also captures hold-critical data from another
+  set captures [dict create]
+  set wanted [dict create]
+  dict for {pair count} $pairs {
+    lassign $pair from to
+    if {$count < $branch_balance_paths || ![dict exists $means $from] || ![dict exists $means $to]} {
+      continue
+    }
+    dict incr captures $to $count
+    set lead [expr {[dict get $means $to] - [dict get $means $from]}]
+    if {$lead > $branch_balance_tolerance && (![dict exists $wanted $from] || $lead > [dict get $wanted $from])} {
+      dict set wanted $from $lead
+    }
+  }
+  dict for {pair count} $pairs {
+    lassign $pair from to
+    puts [format "branch pair %d: %s -> %s, %d hold paths, launch %s, capture %s" $round $from $to $count \
+      [expr {[dict exists $means $from] ? [format %.1f [dict get $means $from]] : "-"}] \
+      [expr {[dict exists $means $to] ? [format %.1f [dict get $means $to]] : "-"}]]
+  }
+  set moved 0
+  dict for {gate lead} $wanted {
+    if {$gate eq "free" || [dict exists $captures $gate]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells $gate]]
+    set pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    insert_buffer -buffer_cell $branch_delay_cell -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name branch_delay -net_name branch_delay_net
+    puts [format "branch balance %d: %s %.1f ps ahead of its capture branches, one delay cell" $round $gate $lead]
+    incr moved
+  }
+  puts "branch balance $round: [dict size $pairs] gate pairs on hold paths within $hold_margin ps, $moved delay cells"
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # chains again by clock leaf, so that few scan hops cross leaves
 source flow/scan_order.tcl
 estimate_parasitics -placement

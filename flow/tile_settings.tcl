@@ -47,10 +47,24 @@ set clock_cluster_diameter 25
 # limits left the tree almost as it was.
 set clock_max_skew 60
 
+# Gated branches that launch data into another gate's registers are delayed
+# at the gate's clock pin while they lead that branch by more than the
+# tolerance (ps) on at least this many hold paths within the margin at FF.
+set branch_balance_rounds 3
+set branch_balance_paths 4
+set branch_balance_tolerance 2
+set branch_delay_cell BUFx2_ASAP7_75t_R
+
 # Margins in ps. Hold keeps about 10 ps at FF after extraction, because the
-# top reads hold inside a tile a few ps worse in flat timing.
+# top reads hold inside a tile a few ps worse in flat timing. The clock tree
+# stage aims 15 ps, and the rounds on the global routes and the extracted
+# wires mend only the ends that fall below 10: aimed at the same figure
+# again, each round took a buffer for every end that the new estimate put
+# a fraction of a ps under it (549 buffers on the global routes of the first
+# release 1.5 closure layout, and 360 on its extracted wires).
 set setup_margin 10
 set hold_margin 15
+set route_hold_margin 10
 set routed_hold_margin 10
 
 # routing, with the estimates' signal wires from the kit's mean, and the

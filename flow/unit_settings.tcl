@@ -121,6 +121,7 @@ set root_gate_order {0 4 1 5 2 6 3 7}
 set setup_margin 10
 set hold_margin 15
 set routed_setup_margin 5
+set route_hold_margin $hold_margin
 set routed_hold_margin 10
 
 # routing, signals up to M7 below the M8 and M9 supply straps
