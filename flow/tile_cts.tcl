@@ -65,9 +65,8 @@ foreach corner $timing_corners {
 # The builder balances each gated branch on its own, so a branch whose
 # registers launch data into the registers of another gate can be clocked
 # several ps ahead of it, and every such register-to-register path then
-# takes a hold buffer. The launch branches are delayed at their gate's clock
-# pin to the capture branches they feed, read on the hold paths within the
-# margin at FF.
+# takes a hold buffer. The launch branches are delayed at their gate to the
+# capture branches they feed, read on the hold paths within the margin at FF.
 proc branch_gate {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -128,45 +127,82 @@ proc hold_pairs {margin} {
   return $pairs
 }
 
+proc branch_mean {gate} {
+  set times {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match spare_* [$inst getName]] && [branch_gate $inst] eq $gate} {
+      lappend times [get_property $pin arrival_min_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# A launch gate is taken down in size, which adds a few ps to its branch,
+# to the size that brings its branch nearest its capture branch without
+# passing it; a delay cell ahead of the gate, which adds a cell's delay and
+# some 25 ps at SS, only where the smallest size still leads by more than
+# the tolerance.
 set block [ord::get_db_block]
 for {set round 0} {$round < $branch_balance_rounds} {incr round} {
   set means [gate_latencies]
   set pairs [hold_pairs $hold_margin]
-  # each launch gate's delay: up to its latest capture partner, with no
-  # delay for a gate that also captures hold-critical data from another
   set captures [dict create]
   set wanted [dict create]
-  dict for {pair count} $pairs {
-    lassign $pair from to
-    if {$count < $branch_balance_paths || ![dict exists $means $from] || ![dict exists $means $to]} {
-      continue
-    }
-    dict incr captures $to $count
-    set lead [expr {[dict get $means $to] - [dict get $means $from]}]
-    if {$lead > $branch_balance_tolerance && (![dict exists $wanted $from] || $lead > [dict get $wanted $from])} {
-      dict set wanted $from $lead
-    }
-  }
   dict for {pair count} $pairs {
     lassign $pair from to
     puts [format "branch pair %d: %s -> %s, %d hold paths, launch %s, capture %s" $round $from $to $count \
       [expr {[dict exists $means $from] ? [format %.1f [dict get $means $from]] : "-"}] \
       [expr {[dict exists $means $to] ? [format %.1f [dict get $means $to]] : "-"}]]
+    if {$count < $branch_balance_paths || ![dict exists $means $from] || ![dict exists $means $to]} {
+      continue
+    }
+    dict incr captures $to $count
+    set lead [expr {[dict get $means $to] - [dict get $means $from]}]
+    if {$lead > $branch_balance_tolerance && (![dict exists $wanted $from] || $lead > [lindex [dict get $wanted $from] 0])} {
+      dict set wanted $from [list $lead $to]
+    }
   }
   set moved 0
-  dict for {gate lead} $wanted {
+  dict for {gate entry} $wanted {
+    lassign $entry lead capture
     if {$gate eq "free" || [dict exists $captures $gate]} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells $gate]]
-    set pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
-    lassign [[$inst findITerm CLK] getAvgXY] found x y
-    insert_buffer -buffer_cell $branch_delay_cell -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name branch_delay -net_name branch_delay_net
-    puts [format "branch balance %d: %s %.1f ps ahead of its capture branches, one delay cell" $round $gate $lead]
-    incr moved
+    set first [[$inst getMaster] getName]
+    set flavour [regsub {^ICG[^_]*} $first ""]
+    set target [dict get $means $capture]
+    set best $first
+    set best_lead $lead
+    foreach size $branch_gate_sizes {
+      set cell ICG$size$flavour
+      if {$cell eq $first || [[ord::get_db] findMaster $cell] eq "NULL"} {
+        continue
+      }
+      replace_cell $gate $cell
+      set now [expr {$target - [branch_mean $gate]}]
+      if {$now >= -$branch_balance_tolerance && $now < $best_lead} {
+        set best $cell
+        set best_lead $now
+      }
+    }
+    replace_cell $gate $best
+    set how [expr {$best eq $first ? "kept [string range $first 0 end]" : "$first to $best"}]
+    if {$best_lead > $branch_balance_tolerance && $round == 0} {
+      set pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
+      lassign [[$inst findITerm CLK] getAvgXY] found x y
+      insert_buffer -buffer_cell $branch_delay_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name branch_delay -net_name branch_delay_net
+      set how "$how and a delay cell"
+    }
+    puts [format "branch balance %d: %s %.1f ps ahead of %s, %s, %.1f ps ahead by the estimate" \
+      $round $gate $lead $capture $how $best_lead]
+    if {$best ne $first || [string match "*delay cell" $how]} {
+      incr moved
+    }
   }
-  puts "branch balance $round: [dict size $pairs] gate pairs on hold paths within $hold_margin ps, $moved delay cells"
+  puts "branch balance $round: [dict size $pairs] gate pairs on hold paths within $hold_margin ps, $moved gates changed"
   if {$moved == 0} {
     break
   }

@@ -48,12 +48,17 @@ set clock_cluster_diameter 25
 set clock_max_skew 60
 
 # Gated branches that launch data into another gate's registers are delayed
-# at the gate's clock pin while they lead that branch by more than the
-# tolerance (ps) on at least this many hold paths within the margin at FF.
+# while they lead that branch by more than the tolerance (ps) on at least
+# this many hold paths within the margin at FF: by the gate's size, from
+# these sizes of its own flavour, and by a delay cell ahead of the gate where
+# the smallest size is not enough. A delay cell on each such gate put the
+# adapter's word registers 25 to 30 ps behind the tile's other registers at
+# SS and the flat skew at 102 ps (first closure layout of release 1.5).
 set branch_balance_rounds 3
 set branch_balance_paths 4
 set branch_balance_tolerance 2
-set branch_delay_cell BUFx2_ASAP7_75t_R
+set branch_gate_sizes {x6p67DC x5p33DC x5 x4DC x4 x3 x2p67DC x2 x1}
+set branch_delay_cell BUFx2_ASAP7_75t_L
 
 # Margins in ps. Hold keeps about 10 ps at FF after extraction, because the
 # top reads hold inside a tile a few ps worse in flat timing. The clock tree
