@@ -89,7 +89,7 @@ signoff:
 	$(MAKE) finish-tile views-tile signoff-tile
 	$(MAKE) finish-unit signoff-unit
 	status=0; $(MAKE) -k checks CHECK_STAGE=final XCHECK_STAGE=final || status=1; \
-	  $(MAKE) census-tile census-unit hold-causes || status=1; \
+	  $(MAKE) census-tile census-unit hold-causes hold-causes-tile || status=1; \
 	  $(MAKE) power-reports || status=1; $(MAKE) stream-table || status=1; exit $$status
 
 # The overflow rule reversed to an infinity must fail the tile's overflow run.

@@ -44,12 +44,51 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 
+# Hold at outputs that a level reports against another reference in a
+# session of its own (summary_outputs_apart, a pattern of port names) is left out of this summary's
+# hold for paths from registers; the other paths to them stay in.
+proc apart {path_end} {
+  if {![info exists ::summary_outputs_apart]} {
+    return 0
+  }
+  set end [get_property $path_end endpoint]
+  expr {[get_property $end is_port] && [regexp $::summary_outputs_apart [get_full_name $end]]
+    && ![get_property [get_property $path_end startpoint] is_port]}
+}
+
+proc worst_hold {corner} {
+  if {![info exists ::summary_outputs_apart]} {
+    return [worst_slack -min -scene $corner]
+  }
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    if {![apart $path_end]} {
+      return [get_property $path_end slack]
+    }
+  }
+  error "final summary: no hold path at $corner outside the outputs reported apart"
+}
+
+proc hold_tns {corner} {
+  if {![info exists ::summary_outputs_apart]} {
+    return [total_negative_slack -min -scene $corner]
+  }
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    if {![apart $path_end]} {
+      set total [expr {$total + [get_property $path_end slack]}]
+    }
+  }
+  return $total
+}
+
 set summary [open $reports/final_summary.txt w]
 foreach corner $timing_corners {
   puts $summary [format "%s setup_worst_ps      %.1f" $corner [worst_slack -max -scene $corner]]
   puts $summary [format "%s setup_tns_ps        %.1f" $corner [total_negative_slack -max -scene $corner]]
-  puts $summary [format "%s hold_worst_ps       %.1f" $corner [worst_slack -min -scene $corner]]
-  puts $summary [format "%s hold_tns_ps         %.1f" $corner [total_negative_slack -min -scene $corner]]
+  puts $summary [format "%s hold_worst_ps       %.1f" $corner [worst_hold $corner]]
+  puts $summary [format "%s hold_tns_ps         %.1f" $corner [hold_tns $corner]]
 }
 close $summary
 puts [exec cat $reports/final_summary.txt]

@@ -13,10 +13,15 @@ UNIT_SRAM_LIBS := $(foreach sram,$(UNIT_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).
 # the placed tile's abstract and timing views
 TILE_VIEWS := $(TILE)/views
 UNIT_TILE_VIEWS := $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_SS.lib
+TILE_INSERTION := $(TILE_VIEWS)/lra_tile_SS.insertion
+
+# the views stage writes the tile's insertion beside each view
+$(TILE_VIEWS)/lra_tile_%.insertion: $(TILE_VIEWS)/lra_tile_%.lib
+	@test -f $@
 
 # the settings that every layout session of the top reads
 UNIT_MACRO_LEFS := $(UNIT_SRAM_LEFS) $(TILE_VIEWS)/lra_tile.lef
-UNIT_ENV := BUILD=$(UNIT) SDC=$(UNIT_SDC) CORNER=SS MACRO_LEFS="$(UNIT_MACRO_LEFS)" \
+UNIT_ENV := BUILD=$(UNIT) SDC=$(UNIT_SDC) CORNER=SS MACRO_LEFS="$(UNIT_MACRO_LEFS)" TILE_INSERTION=$(TILE_INSERTION) \
   MACRO_LIBS_SS="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_SS.lib" \
   MACRO_LIBS_TT="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_TT.lib" \
   MACRO_LIBS_FF="$(UNIT_SRAM_LIBS) $(TILE_VIEWS)/lra_tile_FF.lib"
@@ -126,10 +131,10 @@ $(UNIT)/unit_placed.png: $(UNIT)/place.odb
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(UNIT)/picture.log 2>&1
 
 # the stages after placement time setup at SS and hold at FF in one session
-UNIT_LATE_KIT := $(UNIT_KIT) $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_SS.lib $(TILE_VIEWS)/lra_tile_FF.lib
+UNIT_LATE_KIT := $(UNIT_KIT) $(TILE_VIEWS)/lra_tile.lef $(TILE_VIEWS)/lra_tile_SS.lib $(TILE_VIEWS)/lra_tile_FF.lib $(TILE_INSERTION)
 
 # clock tree with the root gates and SRAM clock pins, then setup and hold repair
-$(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb $(TILE_VIEWS)/lra_tile_FF.lib $(TILE_VIEWS)/lra_tile_TT.lib
+$(UNIT)/cts.sum: FORCE | $(UNIT)/place.odb $(TILE_VIEWS)/lra_tile_FF.lib $(TILE_VIEWS)/lra_tile_TT.lib $(TILE_INSERTION)
 	$(call content_sum,$(UNIT)/place.odb $(UNIT_LATE_KIT) flow/unit_cts.tcl flow/unit_stream.tcl flow/sram_clocks.tcl flow/unit_scan_order.tcl flow/spare_marks.tcl)
 
 $(UNIT)/cts.odb: $(UNIT)/cts.sum
@@ -144,11 +149,12 @@ $(UNIT)/route.odb: $(UNIT)/route.sum
 
 # fill, final database and DEF, extraction and the timing summary
 $(UNIT)/finish.sum: FORCE | $(UNIT)/route.odb
-	$(call content_sum,$(UNIT)/route.odb $(UNIT_LATE_KIT) flow/unit_finish.tcl flow/finish.tcl)
+	$(call content_sum,$(UNIT)/route.odb $(UNIT_LATE_KIT) flow/unit_finish.tcl flow/finish.tcl flow/unit_stream_report.tcl)
 
 $(UNIT)/final.odb: $(UNIT)/finish.sum
 	$(UNIT_ENV) $(call layout,flow/unit_finish.tcl,$(UNIT)/finish.log)
-	@cat $(UNIT)/reports/final_summary.txt
+	$(UNIT_ENV) CORNER=FF STAGE=final $(call layout,flow/unit_stream_report.tcl,$(UNIT)/stream_report.log)
+	@cat $(UNIT)/reports/final_summary.txt $(UNIT)/reports/final_stream_outputs.txt
 
 # GDS with the cells' layouts and the routed tile's own GDS in place of its
 # abstract. The tile's GDS is read, never rebuilt, from here. The SRAMs have

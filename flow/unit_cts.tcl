@@ -307,6 +307,15 @@ proc delay_loads {iterms name} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
 }
 
+# the tile's insertion at SS, from its views
+set channel [open $::env(TILE_INSERTION)]
+set tile_insertion [lindex [lsearch -all -inline -not -regexp [split [read $channel] \n] {^#|^\s*$}] 0]
+close $channel
+if {![string is double -strict $tile_insertion]} {
+  error "trunk balance: no insertion in $::env(TILE_INSERTION)"
+}
+puts [format "trunk balance: tile insertion %.1f ps at SS from the views, lead %.1f ps" $tile_insertion $top_lead]
+
 # The targets stay those of the tree as built, since each delay cell takes
 # about 20 ps, more than the tolerance, and would otherwise raise them.
 set latest [tcl::mathfunc::max {*}[lmap pin [tile_pins] {arrival $pin}]]

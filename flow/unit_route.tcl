@@ -5,11 +5,15 @@ source flow/unit_stream.tcl
 # the tiles to the result bank, so setup and hold are repaired once more.
 # Ahead of that, the delay cells at the head of the stream registers'
 # branch are counted again on the extracted wires, whose delay the
-# clock-tree stage's estimate puts about 30 ps too high at SS.
+# clock-tree stage's estimate puts about 30 ps too high at SS, the outputs
+# still under the hold aim get slower port buffers, and the handshakes'
+# reset inputs are padded to flat timing's requirement.
 proc routed_changes {} {
   balance_tile_pins [ord::get_db_block]
   lassign [tune_stream_delays [ord::get_db_block] [stream_clock_pins] [get_ports $::stream_outputs]] count cell
   puts "stream branch: $count delay cells, the last $cell"
+  trim_stream_ports [ord::get_db_block] [stream_clock_pins] [get_ports $::stream_outputs]
+  pad_handshake_resets [ord::get_db_block]
 }
 
 proc final_clock_changes {step} {

@@ -61,15 +61,16 @@ set clock_cluster_diameter 25
 set clock_max_skew 60
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
-# Trunk balance after the tree, in ps at SS: the tile's mean insertion from
-# its clock pin, as the flat clock check of the routed top reads it, and how
-# far the top's registers stay ahead of the tiles' registers by the placement
-# estimate. The routed top comes out 21 ps earlier than that estimate (first
-# release 1.5 layout), so 34 ps here gives the 55 ps lead that flat skew and
-# the stream outputs' budgets were set for. The top's own tree comes out about
+# Trunk balance after the tree, in ps at SS. The tile's mean insertion from
+# its clock pin comes from the tile's views (the late arrival at its register
+# clock pins at SS, which the views stage writes beside the SS view), and the
+# lead is how far the top's registers stay ahead of the tiles' registers by
+# the placement estimate. The release 1.5 tile gives 175.8 ps there, and the
+# release 1.5 top was built with 150 and a lead of 34 ps for the 55 ps lead
+# routed that flat skew and the stream outputs' budgets were set for, so the
+# lead is 59.8 ps on the views' figure. The top's own tree comes out about
 # 100 ps early and reaches the target in a few rounds of delay cells.
-set tile_insertion 150
-set top_lead 34
+set top_lead 59.8
 set trunk_tolerance 10
 set trunk_balance_rounds 8
 set trunk_delay_cell BUFx4_ASAP7_75t_L
@@ -100,11 +101,36 @@ set stream_delay_cells 3
 set stream_delay_last_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
-# The flow holds the stream outputs 48 ps beyond the top's mean, and on the
-# release 1.5 layout it then reads their hold 26 ps below flat timing, so the
-# tune aims at -14 ps here for 12 ps flat.
-set stream_hold_aim -14
-set stream_s3_aim 18
+# The tune reads the outputs' hold at FF against flat timing's reference,
+# from the tiles' views (flat_reference), and design review S3 at SS from the
+# clock port. Flat timing's reference pin clocked 4.0 ps after the mean that
+# the views give on the closure layout (269.5 against 265.5 ps at FF; the
+# tiles' pins see the top's slew, which the views, written from an ideal
+# pin, leave out), and the reference carries that lag. The branch aims flat
+# hold 2 ps over 0 and S3 2 ps over its 10 ps, since hold and S3 trade about
+# 1 to 3 there; the outputs still under 3 ps then take slower port buffers
+# while their own S3 keeps its aim.
+set flat_reference_lag 4.0
+set stream_hold_aim 2
+set stream_trim_aim 3
+set stream_s3_aim 12
+# port buffers for the outputs still under the hold aim, slowest last
+set stream_trim_buffers {BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# the handshakes whose reset input is padded to flat timing's requirement at
+# FF (the reference pin's early-to-late spread and the hold uncertainty),
+# with this margin (ps), delay cell and most cells
+set handshake_outputs {res_valid fill_ready}
+set reset_hold_margin 5
+set reset_pad_cell BUFx2_ASAP7_75t_R
+set reset_pad_limit 4
+# The final summary leaves hold from registers to the stream outputs to the
+# stream report, which reads it at FF against flat timing's reference: the
+# late clock arrival at FF averaged over every register of the unit, each
+# tile's registers at its clock pin's arrival plus the tile's insertion from
+# its views. Hold uncertainty as the constraints set it.
+set summary_outputs_apart {^(res_valid|res_last|res_data\[[0-9]+\]|fill_ready)$}
+set flat_hold_uncertainty 8
 set stream_port_buffer BUFx6f_ASAP7_75t_L
 set stream_gates {INV INVx4_ASAP7_75t_L NOR2 NOR2x2_ASAP7_75t_L}
 set stream_register_distance 10

@@ -28,13 +28,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_output_delay {*}$core -min -48 -add_delay [get_ports {res_valid res_last res_data[*] fill_ready}]
 set_output_delay {*}$core -min -20 -add_delay $core_scan_outputs
 
-# The reset gates fill_ready and res_valid combinationally, and that
-# port-to-port path has the flat reference at both ends, where the outputs'
-# offset would ask it for 56 ps. The constraint below takes that back on the
-# path alone. The timer counts the launch clock's latency into the arrival
-# and not into the requirement, so the path is in effect not held for hold
-# in the flow; its flat hold is open (signoff/pending).
-set_min_delay 9 -from [get_ports core_rst_n] -to [get_ports {res_valid fill_ready}]
+# The reset gates fill_ready and res_valid combinationally. Flat timing
+# references that port-to-port path to one clock pin at both ends, with the
+# pin's early arrival at the input and its late arrival at the output, so at
+# FF the path needs the hold uncertainty plus that pin's early-to-late
+# spread. The flow's timer counts the reference pin's arrival into the
+# input's external delay even under set_min_delay -ignore_clock_latency, so
+# that form held nothing on the first closure layout (slack +141.6 ps by the
+# flow, -8.5 ps in flat timing); the route stage pads the path to the
+# requirement by measurement instead (pad_handshake_resets). The minimum
+# delay below takes the stream outputs' 48 ps offset off this path in the
+# flow, where it asked some 80 ps of delay and the repair's buffers took the
+# path's setup at SS to 5 ps; with the reference's arrival counted in, it
+# holds nothing itself.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_min_delay 0 -from [get_ports core_rst_n] -to [get_ports {res_valid fill_ready}]
+}
 
 # Design review S3 counts the stream outputs from the edge at the core_clk
 # port, which is tighter than the budget from the mean register arrival. The
