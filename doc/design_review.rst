@@ -11,7 +11,8 @@ the review of the plan's clock gates for the top's own registers (release
 the review of the functional ECO of release 1.4, which carries the
 saturating output conversion into the layouts of release 1.3, and their
 runs are those of release 1.4 (commit 5372117). Rows R23 to R25 come from
-the review of the next full layout with spare cells (release 1.5).
+the review of the next full layout with spare cells (release 1.5), and rows
+R26 to R28 from the review of the closure of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +304,57 @@ the review of the next full layout with spare cells (release 1.5).
      - the spare report's reach on the final top (``make
        check-spares-unit``) in the release 1.5 clean run (make signoff
        --record)
+   * - R26
+     - Balancing the tile's adapter branches moves the tile's mean clock
+       insertion by some delta, and flat timing's reference (about 89% tile
+       registers) moves by about 0.89 delta, while the top's trunk balance
+       uses a constant tile insertion (150 ps) and lead (34 ps), and the
+       stream outputs' 48 ps offset and the tune's -14 ps hold aim were set
+       on the release 1.5 layout. A delta of 1.2 ps at FF takes the
+       results' flat hold (+1.0 ps at ``res_last``) below zero; the
+       ``act_*`` tile inputs lose delta from their 9.7 ps.
+     - serious
+     - The top takes the tile's insertion from the new tile's views; the
+       trunk lead, stream offsets and hold aim are derived again from flat
+       timing of the first routed top with the new tile; the tile inputs'
+       hold budgets are checked against the new launch. As built, the
+       stream tune reads hold against flat timing's reference computed
+       from the views, with the lag that flat timing showed (Physical
+       design, Top, Clock tree).
+     - flat timing and the flat clock check (``make check-flat-timing``,
+       ``make check-clock-flat``) in the closure's clean run (make signoff
+       --record), with the tile's insertion before and after and the tile
+       inputs' margins in the run record of the closure
+   * - R27
+     - ``core_rst_n`` to ``res_valid``, func, FF: flat timing needs 8 ps of
+       hold uncertainty plus about 39 ps of the reference pin's
+       early-to-late spread, and the path has about 38 ps. A minimum delay
+       without ``-ignore_clock_latency`` holds nothing, and one referenced
+       as flat timing references it cancels the spread and asks for 8 ps,
+       so the flow reads clean while flat timing stays at -9.7 ps.
+     - serious
+     - ``set_min_delay -ignore_clock_latency`` of the requirement plus
+       10 ps (about 57 ps), derived in the physical design notes and derived
+       again when the reference moves. As built, that form held nothing
+       either, since the flow's timer counts the reference's arrival into
+       the input's external delay; the route stage pads the path by
+       measurement to the requirement plus 5 ps (Physical design, Reset
+       timing).
+     - flat timing at FF, func, on ``res_valid`` and ``fill_ready`` from
+       ``core_rst_n`` (``make check-flat-timing``) and the stream report of
+       the final top; setup of the path and recovery in sign-off, in the
+       closure's clean run
+   * - R28
+     - The fallback form (spare flops on ungated leaves) gives 119 flops at
+       about 1.1 uW each, about 0.13 mW, over its 0.1 mW aim, and the top's
+       spare flops clock in idle, so the README's row on the spares' clock
+       power would fail.
+     - minor
+     - Aim 0.15 mW at full load and in idle for that form, and the row
+       restated. The fallback form was not needed: with the spare gate's
+       enable on ``test_mode`` sign-off times the spare flops in shift.
+     - power reports, had that form been taken; not run, since the gate
+       form stands
    * - S1
      - core_rst_n falls alone while the router and the L2 side keep running.
        The gates drop fill_ready and res_valid at any phase of the clock, so

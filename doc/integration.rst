@@ -141,8 +141,8 @@ The layout flow reads each level's constraints with a few margins of its
 own (``sdc/lra_unit.sdc``), which sign-off and the hand-off views do not
 carry. They stand for the difference between flat timing's port reference,
 the mean clock arrival over every register of the unit, and the top's own
-mean, from which sign-off counts. On the release 1.5 layout the flat
-reference comes 40.2 ps later at SS and 35.1 ps later at FF (41.9 and
+mean, from which sign-off counts. On the first release 1.5 layout the flat
+reference came 40.2 ps later at SS and 35.1 ps later at FF (41.9 and
 34.8 ps on release 1.3, about 30 and 25 ps on release 1.2).
 
 .. list-table::
@@ -162,22 +162,29 @@ reference comes 40.2 ps later at SS and 35.1 ps later at FF (41.9 and
      - 20 ps longer
      - 0 ps from the top's mean
    * - ``core_rst_n`` to ``res_valid`` and ``fill_ready``, hold
-     - minimum delay of 9 ps on the path
+     - minimum delay of 0 ps on the path, and delay cells padded to flat
+       timing's requirement on the extracted wires
      - the outputs' and the input's budgets
 
 The reset ports arrive in the flow as in sign-off, so the flow repairs the
 removal at both stages of the reset synchronizers as sign-off times it. The
 port-to-port path from ``core_rst_n`` through the handshake gates to
-``res_valid`` and ``fill_ready`` has the flat reference at both ends, and
-its minimum delay takes back the outputs' offset. The timer counts the
-launch clock's latency into that path's arrival and not into the minimum
-delay, so the flow in effect leaves the path's hold unchecked, and its flat
-hold at FF is open (README, Known limitations).
+``res_valid`` and ``fill_ready`` has the flat reference at both ends. Its
+minimum delay of 0 ps takes back the outputs' offset, and the route stage
+pads the path's own delay to the flat reference's early-to-late spread
+plus the hold uncertainty and 5 ps, read from the tiles' views (Physical
+design, Reset timing): on the release layout 54.2 and 65.1 ps against
+46.4 ps required.
 
-The flow also repairs to hold margins of 15 ps (10 ps on the routed
-layout) and a setup margin of 10 ps (5 ps routed). With these margins the
-flow's final report of each level is clean. The figures of the release
-build are in the README.
+The flow also repairs to hold margins of 15 ps in the clock-tree stage and
+10 ps on the global routes and the extracted wires, where only the ends
+under the margin are mended, and a setup margin of 10 ps (5 ps routed).
+The stream tune reads the stream outputs' hold against flat timing's
+reference, which the flow computes from the tiles' views, and the final
+report gives them against that reference in a report of their own
+(``reports/final_stream_outputs.txt``), so the flow's final report of each
+level reads clean where flat timing does. The figures of the release build
+are in the README.
 
 The tile's input hold budgets are not shares of the period: each input
 group must arrive a stated time after the tile's mean register arrival at
@@ -665,7 +672,8 @@ each tile's clock pin, placed in one row four rows above the ``core_clk``
 pin. Each tile holds 76 local gates on its stage groups and register files,
 and the top's own registers have gates of their own (Barreleye-LRA
 specification, section Clocks, resets and test). The spare flops of each
-level stand behind a spare gate of their clock, whose enable is tied low
+level stand behind a spare gate of their clock, whose functional and test
+enables are both on ``test_mode``, so that it is open in test mode only
 (Spare cells and metal-only changes).
 
 A root gate is open while a job is active, while the synchronized core reset
@@ -720,18 +728,31 @@ A metal-only change can use:
   of the cluster low, and a TIEHIx1 left open for a constant one, all of
   the ``_ASAP7_75t_R`` library, with every output open;
 * the spare flops, each on the scan chain and on the clock tree behind the
-  spare gate of its clock, whose enable is tied low, so that the flop sees
-  no clock edge in functional mode. A change that clocks a spare flop opens
-  that gate, for example by moving its enable onto a cluster's TIEHIx1,
-  which clocks every spare flop of that clock. The flop keeps its place in
-  the chain and the tree keeps its cells and sinks;
+  spare gate of its clock. The gate's functional enable (ENA) and its test
+  enable (SE) are both on ``test_mode``, with no tie cell, so the gate is
+  open exactly while ``test_mode`` is 1: the spare flops shift in their
+  chains in test mode, and in functional mode they see no clock edge and
+  the gate draws no clock power beyond its own clock input. A metal-only
+  change that brings a spare flop into function opens the gate in
+  functional mode too: it cuts the gate's ENA from the ``test_mode`` net
+  and joins it to a cluster's TIEHIx1 (the gate is then always open, and
+  every spare flop of that clock clocks) or to a functional enable of the
+  changed logic (the flops clock when that enable is 1). SE stays on
+  ``test_mode``, so the flops still shift. The flop keeps its place in the
+  chain, and the tree keeps its cells and sinks; the flop's D and SI
+  connections are the change's to make, its QN feeds the next flop's SI as
+  before. A change that uses a spare flop in function adds its clock power
+  (about 1.1 uW a flop at full load) and times its new paths in both
+  modes;
 * a cluster within 30 um of every placed standard cell in the tile and
   within 40 um in the top (Manhattan distance between the cells' centres).
 
 In the netlist and DEF the spares are named ``spare_cNN_KIND``,
 the spare gates ``spare_gate_core_clk`` and, in the top,
-``spare_gate_ring_clk`` for the ring node's cluster, each beside its tie
-cell ``spare_gate_CLOCK_tie``. Every spare is FIXED. The inputs of a
+``spare_gate_ring_clk`` for the ring node's cluster. Until the closure of
+release 1.5 each gate's enable was on a tie cell of its own
+(``spare_gate_CLOCK_tie``), which sign-off's timer reads as a constant
+clock in shift mode too; that cell is gone. Every spare is FIXED. The inputs of a
 cluster are on the net ``spare_cNN_low``, from which a change takes the
 inputs that it uses.
 
@@ -746,7 +767,11 @@ power intent of release 1.3, and with one delay cell added on the branch
 of ``core_rst_n`` to the core reset synchronizer. Release 1.5 lays out both
 levels again from synthesis with the rule in the RTL, the reset ports timed
 in the flow as in sign-off, and the spare cells. Its ports, pins, port
-budgets and reset rules are those of release 1.4.
+budgets and reset rules are those of release 1.4. Its closure (commit
+b8a6982) lays out both levels once more from the same RTL, with the spare
+gates' functional enable on ``test_mode``, and is the layout that is
+signed off and the base of the metal-only change that follows; its ports,
+pins, port budgets and reset rules are unchanged.
 
 Estimates and model limits
 --------------------------

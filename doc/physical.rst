@@ -160,6 +160,25 @@ register arrival from the pin, which the top's ports count from, to 167 ps
 at SS and 100 ps at FF (175 and 107 ps without it). The tree is built in the
 stage after placement and is not part of the placement results below.
 
+The builder balances each gated branch on its own, so a branch whose
+registers launch data into another gate's registers can be clocked several
+ps ahead of it, and each such register-to-register path then takes a hold
+buffer. After the tree, the flow reads the hold paths within the hold
+margin at FF, pairs each with the gates of its launch and capture
+registers, and takes a launch gate that leads its capture branch by more
+than 2 ps on at least four such paths (and captures no such path itself)
+down in size: from its ICGx8DC to the size of its own flavour that brings
+its branch nearest the capture branch without passing it, in up to three
+rounds, with a delay cell ahead of the gate only where the smallest size is
+not enough. On the closure layout of release 1.5 this sized ten of the
+adapter's word gates (``a_words``, ``b_words``, ``chunk_words``,
+``v_words``), which led the current and side registers' gates by 2.9 to
+7.2 ps, to ICGx4DC down to ICGx2, and placed no delay cell. A delay cell on
+each such gate, tried first, overshot by about three times at SS and put
+the word registers 25 to 30 ps behind the tile's other registers and the
+flat skew at 102.1 ps. The tile's views then carry its mean insertion
+(Views), which the top's balance takes (Top, Clock tree).
+
 Scan
 ~~~~
 
@@ -197,6 +216,13 @@ hold buffers from 4,059 to 1,483.
 
 Views
 ~~~~~
+
+The views stage also writes, beside each corner's Liberty view, the tile's
+mean late and early clock arrival at its register clock pins from the
+``core_clk`` pin (``lra_tile_CORNER.insertion``, spare flops left out): on
+the closure layout 172.1 ps late at SS and 106.3 late and 89.3 early at FF,
+against 175.8 and 109.5 ps late on the release 1.5 tile. The top takes its
+trunk balance and flat timing's reference from these figures.
 
 The top uses an abstract LEF of the tile (every layer up to M6 blocked, the
 pins and the M6 supply straps open) and a Liberty timing model for each of
@@ -641,10 +667,16 @@ A balance step after the tree puts a delay cell (BUFx4) ahead of every tile
 pin that is more than 10 ps earlier than the latest one, and, in up to
 eight rounds, below the top's root buffer ahead of each of the top's
 branches while the top's registers are more than 10 ps earlier than the
-latest tile pin plus the tile's insertion of 150 ps less 34 ps. The tile's
-insertion is taken as the flat clock check of the routed top reads it. The
-routed top comes out about 21 ps earlier than the placement estimate, so
-the 34 ps of the estimate give a lead of about 55 ps on the routed layout.
+latest tile pin plus the tile's insertion less a lead. Up to release 1.5
+the insertion was a constant of 150 ps with a lead of 34 ps. Since the
+closure of release 1.5 the insertion comes from the tile's views (the mean
+late arrival at its registers at SS, 172.1 ps on the closure tile), so that
+a change of the tile's tree moves the top's target with it (design review
+R26), and the lead is 59.8 ps: on the release 1.5 tile the views give
+175.8 ps, and 175.8 − 59.8 = 150 − 34 keeps the target that the release
+1.5 layout was built to. On the closure layout the flat clock check reads
+the top's registers at a mean of 371.0 ps at SS and the tiles' at 409.8 ps
+(u_tile0), against 362.8 and 404.0 ps on release 1.5.
 
 The delay cells take about 40 ps each at SS, and the wires to the tile pins
 are estimated, so on the extracted wires the tiles' registers lay up to
@@ -687,13 +719,26 @@ extracted wires and once more on the final wires, because the placement
 estimate puts the branch about 30 ps late at SS and the wires of new delay
 cells are only estimated until they are routed. It tries every count within
 two of the present one, each with one of eight cells last, and keeps the one
-that leaves the outputs' hold at FF and S3 at SS the most over their aims by
-the flow's constraints, −14 ps and 18 ps. The hold aim stands for 12 ps
-flat: with the offset below the flow reads the outputs' hold 26 ps under
-flat timing. On the release 1.5 layout it took three cells, the last a
-``BUFx8``, and the result registers are clocked at 369.8 to 375.6 ps at SS
-and 244.2 to 248.5 ps at FF, against tile register means of 406.3 to
-410.0 ps and 249.0 to 258.7 ps.
+that leaves the outputs' hold at FF and S3 at SS the most over their aims.
+Up to release 1.5 the hold was read by the flow's constraints with an
+aim of −14 ps, calibrated to flat timing on one layout. Since the closure of
+release 1.5 the tune reads it against flat timing's reference itself
+(below), with aims of 2 ps of flat hold and 12 ps of S3, and then each
+output still under 3 ps takes a slower port buffer (``BUFx5``, ``BUFx4f``
+and so on, eight in all), the first that brings its hold to 3 ps while its
+own S3 stays at 12 ps, else the best of the two. On the closure layout the
+pass on the final wires kept three cells at the branch's head, the last a
+``BUFx4`` of the L flavour (the pass on the extracted wires had chosen its
+R flavour), and changed 129 of the 131 port buffers; the result registers
+are clocked at
+365.6 to 373.0 ps at SS and 243.5 to 249.2 ps at FF.
+
+A stream register's scan hop to a register that is not a stream register
+goes through a buffer of its own, so that repair can pad its hold while the
+register's output net stays untouched. That buffer now stands beside the
+register: at the load, as before, it left a 170 um hop on the output of
+``u_drain.data[91]`` (25 fF, 85.5 ps at SS) and took 19 ps of S3 on the
+first closure layout.
 
 Flat timing's reference comes 40.2 ps later at SS and 35.1 ps later at FF
 than the top's own mean on the release 1.5 layout, which sign-off and the
@@ -706,10 +751,27 @@ sign-off checks it there and it is the earlier reference, and
 ``core_rst_n`` keeps it too (Reset timing). Taken from the flat reference,
 the inputs' hold left 37 fill inputs 3.2 ps short of sign-off's at FF on
 release 1.1. The budgets counted from the clock port are the design
-review's own, so the flow's S3 figure equals the flat one. The stream
-outputs' offset makes the flow's final report of the top read their hold
-below zero, by design, and the differences that remain are listed in the
-integration notes.
+review's own, so the flow's S3 figure equals the flat one.
+
+Flat timing's reference at FF is computed in the flow from the tiles'
+views: the late arrival averaged over every register of the unit, each
+tile's 7,214 registers at the late arrival of its clock pin plus the tile's
+mean late insertion at FF, and the top's own registers at theirs (the SRAMs,
+clock gates and spare flops left out), plus a lag of 4.0 ps. The lag is
+what flat timing showed beyond that mean on the closure layout (its
+reference pin at 269.5 ps against 265.5 ps): the views are written from an
+ideal clock pin, while the tiles' pins see the top's slew, and flat timing
+takes one register near the mean. The stream tune and the route stage's
+reset pads read hold against this reference, and the final report of the
+top gives it for every stream output in a session of FF alone
+(``reports/final_stream_outputs.txt``, written by
+``flow/unit_stream_report.tcl``, and the line ``FF stream_hold_flat_ps`` of
+the final summary). The summary's own hold figures leave the register paths
+to the stream outputs to that report, so the flow's final report reads
+clean where flat timing is clean; on the closure layout it reads +2.4 ps
+there against +3.2 ps in flat timing. The offsets of the flow's
+constraints stay for repair, and the differences that remain are listed in
+the integration notes.
 
 Reset timing
 ~~~~~~~~~~~~
@@ -725,18 +787,45 @@ it with a delay cell placed by hand on the routed top. No delay cell is
 placed by hand now.
 
 The path from ``core_rst_n`` through the handshake gates to ``res_valid``
-and ``fill_ready`` has flat timing's reference at both ends, where the
-outputs' offset of 48 ps would ask it for 56 ps. A minimum delay of 9 ps on
-that path alone takes the offset back. The timer counts the launch clock's
-latency into the path's arrival and not into that requirement, so in the
-flow the path is in effect not held. Flat timing at FF launches it from the
-reference's early arrival and captures it at the late one, about 39 ps
-apart, so it needs about 47 ps there and has about 38 ps. The form that
-holds it (``-ignore_clock_latency``, 19 ps) was tried on the release 1.5
-layout: it changed the top's hold repair, and the router then left three
-shorts at the corner of the west lower tile and the column's keep-out
-(245, 61 um). The flat hold of these two outputs is therefore open
-(``signoff/pending``).
+and ``fill_ready`` (design review R5 and R27) has flat timing's reference
+at both ends: flat timing launches it at the reference pin's early arrival
+and requires it after that pin's late arrival plus the hold uncertainty. At
+FF the path's own delay from the port must therefore be at least
+
+   requirement = (late − early arrival of the reference) + 8 ps uncertainty
+
+which is 36.9 + 8 = 44.9 ps on the release 1.5 layout (227.4 and 264.3 ps
+at ``u_tile1/u_input.wgt_data_q[89]``) and 39.7 + 8 = 47.7 ps on the first
+closure layout, where the path had 39.1 ps. With the routed margin of 10 ps
+the plan asked for a minimum delay with ``-ignore_clock_latency`` of about
+57 ps. On the first closure layout that form held nothing: the flow's timer
+counts the reference pin's arrival into the input's external delay (207.5 ps
+at FF) even with ``-ignore_clock_latency``, and adds the outputs' offset to
+the requirement, so the flow read the path at +141.6 ps while flat timing
+read −8.5 ps at both outputs. Without a constraint the outputs' offset asked
+the path for some 80 ps, and repair's buffers took its setup at SS to 5 ps.
+
+The flow therefore takes the offset off the path with a minimum delay of
+0 ps (which holds nothing by itself) and pads the path by measurement: on
+the extracted wires, after the stream tune and again on the final wires,
+the route stage reads the reference's late and early arrival at FF from the
+tiles' views (as the stream tune does), and puts delay cells (``BUFx2``, R
+flavour, up to four) ahead of each handshake gate's reset input until the
+path's delay from the port reaches the requirement plus 5 ps. On the
+closure layout the requirement is 38.4 + 8 = 46.4 ps, the pad's target
+51.4 ps, and the paths have 54.2 ps (``res_valid``, one delay cell) and
+65.1 ps (``fill_ready``, two), placed on the extracted wires; flat timing
+holds both (hold at FF +3.2 ps and up over all
+outputs). The setup of the path at SS keeps +5.5 ps by the flow, whose
+inputs arrive 30 ps later than sign-off's, and recovery and removal at the
+synchronizers are unchanged by the pads, which stand after the branch to
+them. The figure is derived again on every layout, since the reference
+moves with the tiles' insertion.
+
+The register path to ``res_valid`` in shift mode, −0.5 ps on release 1.5,
+is held by the output's own port buffer: ``res_valid`` takes a ``BUFx5``
+in place of the ``BUFx6f`` (stream tune above), about 2 ps more at FF, and
+reads +3.5 ps in shift and +3.2 ps in func in flat timing.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -819,6 +908,48 @@ of release 1.3 (commit 45145c4), which had no spare cells, are in brackets.
    * - Placed cells
      - 25,268 (23,938)
      - 43,246 (44,605)
+
+On the closure layouts of release 1.5 (commit b8a6982, the release build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``lra_tile``
+     - ``lra_unit``
+   * - Logic from synthesis, and rebuilt by setup repair
+     - 13,363
+     - 19,469
+   * - Tie cells
+     - 0
+     - 12
+   * - Flip-flops
+     - 7,214
+     - 7,303
+   * - Clock gates
+     - 76
+     - 36
+   * - Clock tree
+     - 403
+     - 675
+   * - Hold buffers (the top's with 127 stream scan buffers and 3 reset pads)
+     - 1,305
+     - 3,004
+   * - Port buffers, and the stream gates' copies
+     - 671
+     - 608
+   * - Repair buffers
+     - 702
+     - 9,620
+   * - Spare cells (the spare gates' tie cells gone)
+     - 113
+     - 772
+   * - Placed cells
+     - 23,847
+     - 41,499
+
+The flat design then holds 8 × 23,847 + 41,499 = 232,275 placed cells, of
+which 8 × 113 + 772 = 1,676 are spares, against the aim of 237,000.
 
 The requirements estimate about 206,000 placed cells for the unit, 24,000
 for each tile and 14,000 for the top. The flat design has 8 × 25,268 +
@@ -1016,6 +1147,84 @@ The scan hops across gated branches fell from 3,862 to 231. The SRAMs are
 clocked 12 to 42 ps after the registers that write them, so their inputs
 now hold two thirds of the buffers.
 
+On the closure layout of release 1.5 the top holds 2,874 hold buffers
+(``make hold-causes``): 2,236 into SRAM pins (868 of them on
+``u_act_ram1``'s write data, whose clock pin comes 26.1 ps after its
+writers at FF), 446 on input ports, 126 on scan hops across gated branches,
+33 into tile pins, 22 on data across gates and 11 others. The fall from
+4,894 comes from the rounds of hold repair on the global routes and the
+extracted wires, which now mend only the ends under their margin and no
+longer pad the ends that meet it (Hold buffers of the tile).
+
+The SRAM clock pins were balanced to their writers once more on the
+closure layout, after the trunk balance: each SRAM's leaf buffer took the
+size, and where that was not enough the net one level up, that brought
+its clock pin nearest its writers' mean arrival at SS. With the net above
+allowed, five of the ten buffers moved up and the hold buffers fell to
+2,226, but the added loads on the upper nets moved the top's registers
+after their balance: flat hold at FF fell to −0.6 ps (func) and −2.0 ps
+(shift, 56 outputs) and S3 to +9.2 ps. With sizes alone the SRAMs stayed
+10 to 80 ps after their writers and the count was 2,886. Both forms were
+dropped (run record of the closure); the top's count of 2,874 is within
+its aim of 5,000, and the flat design within 237,000 cells.
+
+Hold buffers of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-causes-tile`` sorts the tile's hold buffers with the same
+script. On the release 1.5 tile (2,665 buffers) the causes were the data
+paths across gates (1,451, most of them from the adapter's word registers
+into its current and side registers), the input ports (1,032, mostly
+``act_data`` at its 0 ps budget) and scan hops across gated branches (179).
+Three causes stood behind them:
+
+* the word gates' branches were clocked 2 to 8 ps ahead of the capture
+  branches at FF, so their direct register-to-register paths fell inside
+  the 15 ps margin (Tile, Clock tree, for the balance by gate size);
+* the round of hold repair on the global routes aimed 15 ps again and took
+  a whole buffer for every end that the new estimate put a fraction of a ps
+  under it: 549 buffers for 330 ends that all met 10 ps;
+* the round on the extracted wires, with no end under its 10 ps, padded
+  869 ends that met it "for coupling and variation" by the layout tool's
+  own estimate, with 360 buffers. Sign-off times without coupling.
+
+The clock-tree stage still aims 15 ps, and the two later rounds now mend
+only the ends under 10 ps and keep nothing in hand at the others (the
+layout tool's option is set in its hook, ``tools/hooks/hold_repair.tcl``).
+On one placement with the spare gate's new enable, the counts were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Flow
+     - Hold buffers
+     - Flow's hold at FF, setup at SS
+   * - Release 1.5 flow
+     - 2,332
+     - +15.5 ps, +48.3 ps
+   * - Routed round mends only the misses
+     - 1,972
+     - +13.2 ps, +48.4 ps
+   * - and branch balance by a delay cell
+     - 1,590
+     - +12.4 ps, +48.5 ps
+   * - and the global-route round at 10 ps mending only the misses
+     - 1,295
+     - +12.1 ps, +47.4 ps
+   * - balance by gate size instead of a delay cell (closure)
+     - 1,305
+     - +12.8 ps, +59.9 ps
+
+On the closure tile the 1,305 buffers are 1,089 on input ports, 85 on data
+across gates and 131 on scan hops, against the aim of 1,600. The input
+ports' share rests on the 0 ps hold budget of the activation data: in flat
+timing of the closure layout the earliest activation data reach the tile
+pins 42.8 ps after the tile's mean early register arrival at FF (the weight
+data 51.5 ps against a budget of 17 ps, the adapter data 94.4 ps against
+53 ps), so every budget holds against the new launch (design review R26),
+with room that the budgets do not use.
+
 Spare cells
 -----------
 
@@ -1082,15 +1291,22 @@ Spare gates
 
 Each clock that has clusters gets one spare gate, ``spare_gate_CLOCK``, an
 ICGx2_ASAP7_75t_R, which is the cell behind the clock-gate wrapper
-``lra_clock_gate``. Its ENA is tied low by a TIELOx1 of its own
-(``spare_gate_CLOCK_tie``, net ``spare_gate_CLOCK_enable``), its SE is
-joined to ``test_mode`` as every other gate's is, its CLK is on the net of
-the clock port, and its GCLK drives the net ``spare_gate_CLOCK_clock``,
-which clocks every spare flop of that clock. The gate and its tie stand side
-by side at the free place nearest the middle of the clock's clusters. In
-functional mode the gated clock stays low, so the spare flops and the
-buffers behind the gate draw no clock power in operation. With
-``test_mode`` at 1 the gate is open and the spare flops shift. The tile has
+``lra_clock_gate``. Both its ENA and its SE are on ``test_mode``, with no
+tie cell, its CLK is on the net of the clock port, and its GCLK drives the
+net ``spare_gate_CLOCK_clock``, which clocks every spare flop of that clock.
+The gate stands at the free place nearest the middle of the clock's
+clusters. The gate is open exactly while ``test_mode`` is 1: in functional
+mode the gated clock stays low, so the spare flops and the buffers behind
+the gate draw no clock power in operation, and in test mode the spare flops
+shift. Up to release 1.5 the ENA was tied low by a TIELOx1 of its own. The
+logic is the same, but sign-off's timer reads a gate whose functional
+enable is a tie-low constant as a constant clock in shift mode too, so each
+spare flop read as unclocked and the scan input after it was timed in no
+mode (8 in the tile, 16 in the top), which left ``constrained`` open on a
+``tool:`` row. With the enable on ``test_mode`` sign-off times the spare
+flops in shift: ``constrained`` passes at both levels (run record of the
+closure). The integration notes say how a metal-only change brings a spare
+flop into function. The tile has
 one spare gate, on ``core_clk``, and the top two, on ``core_clk`` and
 ``ring_clk``.
 

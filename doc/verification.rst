@@ -497,12 +497,18 @@ without a clock edge out of insertion and skew only where they match
 tile with a pattern that matches nothing, it stopped at
 ``spare_c00_sdfh/CLK``.
 
-Sign-off's ``constrained`` check reads the scan inputs that follow the
-spare flops as timed in no mode, because its timer holds a spare gate's
-output constant in shift as well, where ``test_mode`` opens the gate. That
-item stands on the pending list with a ``tool:`` reason. The flow times
-these hops with ``test_mode`` free and repairs their hold, and the scan
-shift check shifts through them.
+Up to release 1.5 sign-off's ``constrained`` check read the scan inputs
+that follow the spare flops as timed in no mode, because its timer held a
+spare gate whose functional enable was tied low as a constant clock in
+shift as well, where ``test_mode`` opened the gate; that item stood on the
+pending list with a ``tool:`` reason. Since the closure of release 1.5 the
+spare gate's functional enable is on ``test_mode`` like its test enable,
+and sign-off times the spare flops in shift: ``constrained`` passes at both
+levels, in the timing group on the tile's routed layout, in the early run
+of its placement (which is back in CI) and in the whole sign-off of both
+levels (run record of the closure). The flow times these hops with
+``test_mode`` free and repairs their hold, and the scan shift check shifts
+through them.
 
 Sign-off's equivalence check compares the layout with the synthesis
 netlist to which the spare stage's cells are added (Physical design, Spare

@@ -93,3 +93,15 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-26 17:32,lra_tile,signoff,0.0597,0.000,0.0136,0,0,6739.0,67.2,make signoff --record on a clean clone of 1752f06: lra_tile SIGNOFF OPEN (27 passed; constrained open on the tool row for the spare flops)
 2026-12-26 17:32,lra_unit,signoff,0.0558,0.000,0.0098,0,0,135112.0,55.9,make signoff --record on a clean clone of 1752f06: lra_unit 28 passed; constrained open; levels FAIL on the tile's --release report run beside it (OPEN with the tile's own report); worst removal +24.5 ps at FF
 2026-12-26 16:40,lra_tile,release,0.0597,0.000,0.0136,0,0,6739.0,67.2,signoff run --release on the clean build of 1752f06: lra_tile SIGNOFF FAIL (28 passed; constrained failed on the tool row); the top's --release run was stopped unfinished
+2026-12-26 19:00,lra_tile,final,0.0483,0.000,0.0155,0,0,6739.0,,closure: spare gate enable on test_mode; release 1.5 flow otherwise; 2332 hold buffers; sign-off timing group constrained 19 of 19
+2026-12-26 19:20,lra_tile,final,0.0474,0.000,0.0121,0,0,6739.0,,closure T6: word branches delayed by a delay cell; later hold rounds at 10 ps on misses only; 1295 hold buffers
+2026-12-26 19:30,lra_unit,final,0.0030,0.000,0.0111,0,0,135112.0,,closure c1: views' insertion, lead 59.8 ps; flat hold -12.9 ps; S3 +5.8 ps; flat skew 102.1 ps from the tile's delay cells
+2026-12-26 19:33,lra_tile,final,0.0599,0.000,0.0128,0,0,6739.0,,closure: word gates sized down instead of delay cells; 1305 hold buffers
+2026-12-26 19:41,lra_unit,final,0.0153,0.000,0.0115,0,0,135112.0,,closure c2: stream tune against flat reference; flat hold -8.5 ps on the reset paths; S3 +15.3 ps; skew 78.7 ps
+2026-12-26 20:00,lra_unit,final,0.0052,0.000,-0.0326,0,0,135112.0,,closure c3: port buffer trim and reset pads; flow hold negative only on the reset path's offset; flat hold -1.4 ps; S3 +10.1 ps
+2026-12-26 20:11,lra_unit,final,0.0055,0.000,0.0115,0,0,135112.0,,closure c4 (b8a6982): flat hold +3.2 ps func and +3.5 ps shift; S3 +11.2 ps; skew 78.7 ps; 2874 hold buffers
+2026-12-26 20:30,lra_unit,final,0.0092,0.000,0.0114,0,0,135112.0,,closure c5: SRAM clock buffers sized and moved up; 2226 hold buffers; flat hold -0.6/-2.0 ps; S3 +9.2 ps; dropped
+2026-12-26 20:44,lra_unit,final,0.0085,0.000,0.0109,0,0,135112.0,,closure c6: SRAM clock buffers sized only; 2886 hold buffers; dropped
+2026-12-26 21:03,lra_tile,signoff,0.0702,0.000,0.0118,0,0,6739.0,65.3,make signoff --record on a clean clone of b8a6982: lra_tile SIGNOFF PASS (28 passed); 1305 hold buffers; 23847 placed cells
+2026-12-26 22:29,lra_unit,signoff,0.0917,0.000,0.0088,0,0,135112.0,55.8,make signoff --record on a clean clone of b8a6982: lra_unit SIGNOFF PASS (30 passed); removal +16.3 ps FF and +21.0 ps TT; flat hold +3.2/+3.5 ps; S3 +11.2 ps; flat skew 78.7 ps; 232275 flat placed cells
+2026-12-26 21:21,lra_tile,release,0.0702,0.000,0.0118,0,0,6739.0,65.3,signoff run --release on the clean build of b8a6982: lra_tile SIGNOFF PASS (29 passed; record 14 of 14)

@@ -1,16 +1,16 @@
 name,figure,value
-lra_tile,cell_area_um2,4507
+lra_tile,cell_area_um2,4399.72
 lra_tile,core_area_um2,6739.02
 lra_tile,die_area_um2,7121.02
 lra_tile,excepted_endpoints,0
 lra_tile,exceptions,4
-lra_tile,hold_slack_ns,0.013648
+lra_tile,hold_slack_ns,0.011836
 lra_tile,period_ns,1.111
-lra_tile,power_mw,6.30884
-lra_tile,setup_slack_ns,0.059738
-lra_tile,synth_cells,20813
-lra_tile,timed_endpoints,29326
-lra_tile,wire_length_um,114488
+lra_tile,power_mw,6.28949
+lra_tile,setup_slack_ns,0.070238
+lra_tile,synth_cells,20812
+lra_tile,timed_endpoints,29342
+lra_tile,wire_length_um,112966
 lra_tile_satfinite,cell_area_um2,4415.12
 lra_tile_satfinite,core_area_um2,6739.02
 lra_tile_satfinite,die_area_um2,7121.02
@@ -27,20 +27,20 @@ lra_unit,bench_lanes,32
 lra_unit,bench_products_per_cycle,256.578
 lra_unit,bench_workload_end_ns,129330
 lra_unit,bench_workload_start_ns,19409.4
-lra_unit,cell_area_um2,6034.97
+lra_unit,cell_area_um2,5857.54
 lra_unit,core_area_um2,135112
 lra_unit,die_area_um2,136950
 lra_unit,excepted_endpoints,192
 lra_unit,exceptions,13
-lra_unit,hold_slack_ns,0.009811
+lra_unit,hold_slack_ns,0.008752
 lra_unit,max_delays_ns,1.111
 lra_unit,period_ns,1.111
-lra_unit,power_mw,126.439
+lra_unit,power_mw,126.17
 lra_unit,products_per_lane_cycle,8.01806
-lra_unit,setup_slack_ns,0.055813
-lra_unit,synth_cells,27764
-lra_unit,timed_endpoints,40112
-lra_unit,wire_length_um,1.20804e+06
+lra_unit,setup_slack_ns,0.091743
+lra_unit,synth_cells,27762
+lra_unit,timed_endpoints,40183
+lra_unit,wire_length_um,1.20586e+06
 lra_unit_satfinite,bench_lanes,32
 lra_unit_satfinite,bench_products_per_cycle,256.578
 lra_unit_satfinite,bench_workload_end_ns,129330
