@@ -707,7 +707,8 @@ output costs about 2.3 times its FF delay at SS.
 The 131 stream registers therefore leave the tree once it stands. Each
 output leaves its register through one gate and one port buffer of fixed
 size beside the pin (``INVx4`` for the results, ``NOR2x2`` for the reset gate
-of ``res_valid`` and ``fill_ready``, ``BUFx6f`` at the pin), and repair leaves
+of ``res_valid`` and ``fill_ready``, ``BUFx6f`` at the pin, which the route
+stage may trade for a slower one, below), and repair leaves
 these cells and nets alone. A gate that also drives the core's logic gets a
 copy that drives the port buffer alone, which 129 of the results need. The
 registers hang on a branch from the root buffer's net: delay cells at its
@@ -1407,7 +1408,7 @@ Record and report
 ~~~~~~~~~~~~~~~~~
 
 The spare stage writes ``build/LEVEL/spares.tsv``, one line a spare, with
-its cluster (``cNN``, or ``gate`` for a spare gate and its tie), clock,
+its cluster (``cNN``, or ``gate`` for a spare gate), clock,
 kind, instance, cell, place in database units and orientation. The spare
 report (``scripts/spare_report``, ``make check-spares-tile`` and ``make
 check-spares-unit`` in ``flow/spares.mk``) reads the final DEF of a level
@@ -1415,7 +1416,7 @@ against that record. It lists each kind by count, each cluster with its
 centre and what it lacks, and the reach, and it fails when:
 
 * a cluster lacks a kind of the mix, or a clock with clusters has other
-  than one spare gate and one gate tie;
+  than one spare gate;
 * a spare of the record is missing from the layout, has another cell,
   place or orientation, or is not FIXED, a spare of the layout is not in
   the record, or the record gives a cell outside the mix;
