@@ -263,7 +263,7 @@ committed):
 .. code-block:: text
 
    signoff run signoff/lra_tile.toml --release -j 4 --out ...   SIGNOFF PASS lra_tile: 29 passed (record 14 of 14)
-   signoff run signoff/lra_unit.toml --release -j 6 --out ...   (had not ended when this record was written)
+   signoff run signoff/lra_unit.toml --release -j 6 --out ...   SIGNOFF PASS lra_unit: 31 passed (record 20 of 20), 94 min
 
 The tile's release run overlapped the top's layout and sign-off in the
 make target, which write the top's folders only; the top's release run

@@ -105,3 +105,4 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-26 21:03,lra_tile,signoff,0.0702,0.000,0.0118,0,0,6739.0,65.3,make signoff --record on a clean clone of b8a6982: lra_tile SIGNOFF PASS (28 passed); 1305 hold buffers; 23847 placed cells
 2026-12-26 22:29,lra_unit,signoff,0.0917,0.000,0.0088,0,0,135112.0,55.8,make signoff --record on a clean clone of b8a6982: lra_unit SIGNOFF PASS (30 passed); removal +16.3 ps FF and +21.0 ps TT; flat hold +3.2/+3.5 ps; S3 +11.2 ps; flat skew 78.7 ps; 232275 flat placed cells
 2026-12-26 21:21,lra_tile,release,0.0702,0.000,0.0118,0,0,6739.0,65.3,signoff run --release on the clean build of b8a6982: lra_tile SIGNOFF PASS (29 passed; record 14 of 14)
+2026-12-27 00:03,lra_unit,release,0.0917,0.000,0.0088,0,0,135112.0,55.8,signoff run --release on the clean build of b8a6982: lra_unit SIGNOFF PASS (31 passed; record 20 of 20)

@@ -48,8 +48,8 @@ commit with an empty build folder built both levels and ran to its end
 
 Then `signoff run --release` ran on that build for each level into a
 folder of its own outside the build: `lra_tile` SIGNOFF PASS, 29 checks
-passed (record 14 of 14); the top's `--release` run had not ended when
-this was written.
+passed (record 14 of 14, 18 min); `lra_unit` SIGNOFF PASS, 31 checks passed
+(record 20 of 20, 94 min).
 
 Every own check of `make signoff` passed on that build: reset four-state
 (RTL and final netlists), scan shift, SLVT share, flat timing, flat clock,
