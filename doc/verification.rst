@@ -222,12 +222,13 @@ cycles, or when simulated time reaches 5 ms.
        inside a set must leave at most 256 cycles apart, as in single.
      - R2, R7; specification, Adapter program
 
-The throughput figure counts the products of every row group of the
-workload, 8 tiles × 32 blocks × 32 elements × 8 tokens = 65,536 for each
-row group, and divides them by the core cycles between the first and the
-last result beat:
+The throughput figure is taken over whole row groups. A row group holds
+8 tiles × 32 blocks × 32 elements × 8 tokens = 65,536 products. The span
+runs from the first result beat of the first row group (*t*\ :sub:`first`)
+to the first result beat of the last (*t*\ :sub:`last`), so it holds
+exactly S × R − 1 row groups and every set boundary:
 
-   P = S × R × 65,536 / (*t*\ :sub:`last` − *t*\ :sub:`first`)
+   P = (S × R − 1) × 65,536 / (*t*\ :sub:`last` − *t*\ :sub:`first`)
 
 The locked goal products_per_lane_cycle is P divided by the lanes and must
 reach 8. The bench prints the lanes as a constant (32) and does not read

@@ -608,14 +608,19 @@ module lra_unit_tb;
   endtask
 
   // runs
+  // the rate over whole row groups, from the first result beat of the first
+  // group to that of the last, so that the span holds exactly the groups
+  // that it counts and every set boundary
   task automatic run_workload();
     longint first;
     longint last;
+    int groups;
     real products;
     run_all_jobs();
+    groups = job_sets[0] * job_groups[0];
     first = result_cycle[result_start[0]];
-    last = result_cycle[result_start[1] - 1];
-    products = real'(job_sets[0]) * real'(job_groups[0]) * real'(PRODUCTS_PER_GROUP);
+    last = result_cycle[result_start[0] + 8 * (groups - 1)];
+    products = real'(groups - 1) * real'(PRODUCTS_PER_GROUP);
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE products_per_cycle %0.3f", products / real'(last - first));
     $display("FIGURE workload_start_ns %0.1f", result_time[result_start[0]]);
