@@ -360,17 +360,19 @@ check it in all eight tiles.
        enters the address register in cycle *c* − 1, so the broadcast takes
        exactly the five cycles that the architecture allows.
    * - ``same_entry_updates``, bound into ``lra_tile``
-     - In single-token mode, two beats of one accumulator entry that reach
-       the tile's input registers in consecutive cycles update the entry in
-       consecutive cycles.
-     - A beat in the input registers in cycle *c* is added and written in
-       cycle *c* + 4, after the product, block-sum and operand stages. The
-       next beat is added in cycle *c* + 5 and takes the sum through the
-       forward path.
+     - In single-token mode, two beats of one accumulator entry with no gap
+       between them update the entry 32/LANES cycles apart, one update for
+       each beat.
+     - The last part of a beat in the input registers in cycle *c* is
+       added and written in cycle *c* + 4, after the product, block-sum and
+       operand stages. The next beat's last part follows 32/LANES cycles
+       later and takes the sum through the forward path.
 
-``tests/props/lra_unit_gate_props.sv`` binds two more into ``lra_unit`` for
-the local clock gates of the top, whose enables take the synchronized reset
-without a stretch:
+The project's own files in ``tests/props/`` bind more into ``lra_unit``:
+``lra_unit_gate_props.sv`` for the local clock gates of the top, whose
+enables take the synchronized reset without a stretch,
+``lra_unit_status_props.sv`` for the ring node's view of the core, and
+``lra_unit_spacing_props.sv`` for the row-group rate.
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +386,30 @@ without a stretch:
    * - ``sequencer_starts_on_job``
      - The sequencer's ``all_started`` falls only in the cycle after
        ``job_start``.
+   * - ``busy_in_status``, ``bad_kind_in_status``
+     - A STATUS read response shows busy equal to the core's job-active
+       value, and bad_kind equal to the fill's, whenever that value has
+       been steady for the three ``ring_clk`` cycles before the read.
+   * - ``busy_offered``, ``bad_kind_offered``, ``acknowledge_offered``
+     - At every edge at which the node takes beats, the node's synchronized
+       busy, bad_kind and copy acknowledge equal the core's values whenever
+       these have been steady for three ``ring_clk`` cycles. The bench
+       reads STATUS only some edges after a ring reset, so these check what
+       a read at any edge would return.
+   * - ``group_spacing``
+     - In a batch job with R of at least 129, the first result beats of
+       consecutive row groups leave exactly 256 core cycles apart, set
+       boundaries included, while neither stream has stalled in the job (a
+       cycle with ``fill_ready`` high and no valid beat of a listed kind, or
+       ``res_valid`` high with ``res_ready`` low).
+
+``make check-assertions-tile16`` runs every plusargs entry of the tile bench
+once more with the tile built at 16 lanes, the smallest width that the
+requirements accept. The bench is locked at 32 lanes, so each run writes a
+copy whose ``LANES`` constant is 16 and whose tile takes it as a parameter,
+and stops if either line to change is not in the bench exactly once. The
+bench then holds each beat for two cycles, and ``same_entry_updates`` is
+bound with 32/LANES parts.
 
 Each assertion has a fault in ``tests/faults/`` that keeps every result
 correct, so that the sign-off bench passes with it, and only the assertion
@@ -521,9 +547,8 @@ Not covered here
 ----------------
 
 The scan shift through every chain and the four-state reset simulation are
-separate scripts. Both benches assume 32 lanes. With fewer, the tile bench
-holds each beat for 32/LANES cycles once its LANES constant is changed,
-and the unit bench scales the single-token spacing by the same constant.
+separate scripts. The unit bench and the layouts are at 32 lanes, and the
+tile runs at 16 lanes only in ``make check-assertions-tile16``.
 
 Some changes to the design show only in timing that the specification
 leaves free, in power, or in a register that nothing reads in the cycle

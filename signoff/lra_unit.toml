@@ -143,6 +143,18 @@ patch = "tests/faults/local_gate_stretch.patch"
 command = "make check-assertions-unit"
 says = "clock gates: the sequencer started groups without a job start"
 
+# The ring node's view of the core after a ring reset, and the set-boundary
+# rate, change no result, so the bound assertions catch them.
+[[fault]]
+patch = "tests/faults/status_sync_ring_reset.patch"
+command = "make check-assertions-unit"
+says = "status: a STATUS read taken at this edge would show busy other than the job-active value"
+
+[[fault]]
+patch = "tests/faults/scale_hold_no_spares.patch"
+command = "make check-assertions-unit"
+says = "row groups: the first result beats of consecutive row groups of a full-rate batch job left 261 cycles apart"
+
 # the overflow rule reversed in the tiles
 [[fault]]
 patch = "tests/faults/overflow_infinity.patch"
