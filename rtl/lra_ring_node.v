@@ -48,27 +48,29 @@ module lra_ring_node (
   );
 
   // core status
+  // These follow the core's reset alone, so that STATUS and the copy
+  // handshake show the core's state from the first beat after a ring reset.
   wire ack_seen;
   wire busy_seen;
   wire bad_kind_seen;
 
   lra_sync2 u_ack_sync (
     .clk(ring_clk),
-    .rst_n(rst_n),
+    .rst_n(core_running),
     .d(copy_ack),
     .q(ack_seen)
   );
 
   lra_sync2 u_busy_sync (
     .clk(ring_clk),
-    .rst_n(rst_n),
+    .rst_n(core_running),
     .d(core_busy),
     .q(busy_seen)
   );
 
   lra_sync2 u_bad_kind_sync (
     .clk(ring_clk),
-    .rst_n(rst_n),
+    .rst_n(core_running),
     .d(core_bad_kind),
     .q(bad_kind_seen)
   );

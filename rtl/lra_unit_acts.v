@@ -80,9 +80,13 @@ module lra_unit_acts (
     .present_next(act_present)
   );
 
+  // The scale beats of a set can come one every four cycles as side beats,
+  // against seven write cycles in eight, so two more beats wait here rather
+  // than in the fill buffer, where a held beat would slow the weight beats.
   lra_unit_hold #(
     .WIDTH(64),
-    .WORDS(4)
+    .WORDS(4),
+    .SPARES(2)
   ) u_scale_hold (
     .clk(clk),
     .rst_n(rst_n),
