@@ -32,6 +32,69 @@ proc remove_unloaded {net} {
   }
 }
 
+# Synthesis may write a handshake's reset gate as AND2(reset, INV(register)),
+# with the inverter between the register and the gate. It is rewritten as
+# NOR2(register, INV(reset)), so that the register drives the gate itself.
+proc reset_gate_to_nor {block gate} {
+  set register_input ""
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      set source [[[$driver findITerm A] getNet] getFirstOutput]
+      if {$source ne "NULL" && [[[$source getInst] getMaster] isSequential]} {
+        set register_input $input
+        set inverter $driver
+      }
+    }
+  }
+  if {$register_input eq ""} {
+    error "[$gate getName]: no inverted register at an input of the reset gate"
+  }
+  set reset_input ""
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL" && $input ne $register_input} {
+      set reset_input $input
+    }
+  }
+  if {$reset_input eq ""} {
+    error "[$gate getName]: no reset input"
+  }
+  set name [$gate getName]
+  lassign [$gate getLocation] x y
+  set output_net [[$gate getFirstOutput] getNet]
+  set register_net [[$inverter findITerm A] getNet]
+  set reset_net [$reset_input getNet]
+  set inverted_net [odb::dbNet_create $block ${name}_reset_n]
+  set reset_inverter [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $::stream_gates INV]] ${name}_reset_inverter]
+  [$reset_inverter findITerm A] connect $reset_net
+  [$reset_inverter findITerm Y] connect $inverted_net
+  $reset_inverter setLocation $x $y
+  $reset_inverter setPlacementStatus PLACED
+  set nor [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $::stream_gates NOR2]] ${name}_nor]
+  [$nor findITerm A] connect $register_net
+  [$nor findITerm B] connect $inverted_net
+  odb::dbInst_destroy $gate
+  [$nor findITerm Y] connect $output_net
+  $nor setLocation $x $y
+  $nor setPlacementStatus PLACED
+  set inverter_loads 0
+  foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inverter_loads
+    }
+  }
+  if {$inverter_loads == 0} {
+    set inverter_net [[$inverter findITerm Y] getNet]
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $inverter_net
+  }
+  puts "stream output: $name AND2 of an inverted register rewritten as [$nor getName] with [$reset_inverter getName]"
+  return $nor
+}
+
 # Each stream output leaves its register through one gate (the inverter, or
 # the reset gate of a handshake) and one port buffer, of fixed sizes and
 # beside the pin, so that every output has about the same delay. Repair then
@@ -45,6 +108,9 @@ proc fix_stream_outputs {block} {
     set buffer [[$port_net getFirstOutput] getInst]
     set gate [[[$buffer findITerm A] getNet] getFirstOutput]
     set gate [$gate getInst]
+    if {[string match AND2* [[$gate getMaster] getName]]} {
+      set gate [reset_gate_to_nor $block $gate]
+    }
     set register ""
     foreach input [$gate getITerms] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
