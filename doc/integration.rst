@@ -437,12 +437,16 @@ make up with delay on those inputs.
 Design review S3 counts the result outputs and ``fill_ready`` from the edge
 at the ``core_clk`` port instead, which is tighter by the insertion delay of
 the unit's registers. The results must be valid 1,111 − 35 − 555 = 521 ps
-after that edge, and ``fill_ready`` 1,111 − 35 − 500 = 576 ps after it. With
-both met, a receiver whose registers see the edge no earlier than the
-``core_clk`` port keeps its full budget (555 ps on the L2 side, 500 ps at
-the router) for its path and setup, whatever the latency inside the unit.
-The L2 side and the router must therefore clock their receiving registers
-no earlier than the edge reaches the ``core_clk`` port.
+after that edge, and ``fill_ready`` 1,111 − 35 − 500 = 576 ps after it. S3
+covers the paths from the unit's registers. With both met, a receiver whose
+registers see the edge no earlier than the ``core_clk`` port keeps its full
+budget (555 ps on the L2 side, 500 ps at the router) for its path and setup
+on these paths, whatever the latency inside the unit. The L2 side and the
+router must therefore clock their receiving registers no earlier than the
+edge reaches the ``core_clk`` port. A change of ``fill_ready`` or
+``res_valid`` that ``core_rst_n`` causes is timed from the reference
+register, like the reset itself, so a partner clocked earlier than that
+register must have ``core_rst_n`` launched earlier by the same amount.
 ``make check-clock-flat`` in ``make signoff`` at commit 45145c4 measured at
 SS:
 
@@ -530,12 +534,14 @@ accepts a transfer while the logic behind it is in reset.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` falls at once. Beats on ``ring_in`` are discarded,
        including those for other nodes. The shadow registers return to their
-       reset values and a pending copy request is withdrawn. A running job
-       goes on. A copy that the core has made or has already seen stands,
-       with the values written before the reset.
+       reset values. A running job goes on. A copy that the core has made
+       stands, with the values written before the reset. A request that
+       waits for a running job is withdrawn, unless the job ends before the
+       withdrawal crosses the core's synchronizer.
      - The node takes ring beats from the third rising edge of ``ring_clk``,
        and the beats at the first and second edges are discarded. The
-       shadow registers read their reset values.
+       shadow registers read their reset values, and STATUS shows busy and
+       bad_kind of a running job from the first read.
    * - Both
      - Each reset has the effects above. The testbench's run both_reset
        asserts them within one ``ring_clk`` cycle of each other, each for

@@ -141,8 +141,9 @@ control. The unit is one node of the ring, with node number 5.
 Every beat passes the node with one ``ring_clk`` cycle of latency. A write
 or read whose node field is 5 is taken by the node. A taken write leaves
 nothing on ``ring_out`` in its cycle. A taken read leaves as a read response
-with type 3, node 5, the same address and the register's value. Every other
-beat (another node, a response or type 0) is forwarded unchanged.
+with type 3, node 5, the same address and the register's value. A write
+takes effect at its edge, so a read at the next edge returns the new value.
+Every other beat (another node, a response or type 0) is forwarded unchanged.
 ``ring_out_data`` has no meaning while ``ring_out_valid`` is low. Reads of
 an address not listed below return 0, and writes to it are ignored.
 
@@ -183,8 +184,7 @@ copied from the shadow registers when the job starts.
      - LSB_EXP
      - RW
      - 0x0000
-     - [8:0] window LSB exponent L, two's complement (-256 to 255). Bits
-       15:9 read as 0.
+     - [8:0] window LSB exponent L, two's complement (-256 to 255)
    * - 0x04
      - STATUS
      - R, W1C
@@ -200,6 +200,8 @@ copied from the shadow registers when the job starts.
      - R
      - 0x4C52
      - constant
+
+Bits that the table does not list read as 0 and ignore writes.
 
 Busy and bad_kind are read through two-flop synchronizers, so a read shows
 them up to three ``ring_clk`` cycles late.
@@ -217,12 +219,14 @@ the acknowledge fall, and the job registers change only between jobs.
 
 A write that reaches the node while copy_pending is set, or while the core
 domain is in reset, is dropped: no register changes and write_dropped is
-set. This holds for every write but one to STATUS (to clear write_dropped),
-which is never dropped, including writes to ID and unlisted addresses. The
-ring cannot be stalled, so the writer must poll STATUS.
+set. This holds for every write, including writes to ID and unlisted
+addresses, but one to STATUS (to clear write_dropped), which is never
+dropped. The ring cannot be stalled, so the writer must poll STATUS.
 
 A start request that is pending when a job runs is taken when that job
 ends. The job ends when its last result beat has been transferred.
+STATUS.copy_pending clears within six ``ring_clk`` cycles of the start
+write, or of the end of the job that it waits for.
 
 Fill stream
 -----------
@@ -267,7 +271,9 @@ tagged with its kind. Outside a job ``fill_ready`` is low.
      - reserved
      -
      -
-     - taken and discarded; set STATUS.bad_kind
+     - taken and discarded while the job has beats left to take, and each
+       sets STATUS.bad_kind. After a job's last beat such a beat waits for
+       the next job, whose bad_kind it sets.
 
 Word *k* of a beat lies in bits [*w*\ (*k* + 1) − 1 : *w*\ *k*] for word width
 *w*, and within a word element *j* of width *e* lies in bits
@@ -422,6 +428,8 @@ ordinary paths.
 
 After ``ring_rst_n`` rises the node takes ring beats from the third rising
 edge of ``ring_clk`` on. A beat at the first or second edge is discarded.
+STATUS shows busy and bad_kind of a running job from the first read that
+the node takes, because the ring reset does not clear their synchronizers.
 After ``core_rst_n`` rises the core domain accepts a copy request from the
 third rising edge of ``core_clk`` on, and a write to the ring node is taken
 from the third or fourth rising edge of ``ring_clk``, depending on where the
@@ -447,7 +455,8 @@ from a register. All signals are on ``core_clk``.
    * - ``core_rst_n``
      - in
      - Synchronized core reset from the top, active low, sampled
-       synchronously.
+       synchronously. Held low for at least 72 ``core_clk`` cycles, as the
+       top's core reset gives it.
    * - ``act_valid``
      - in
      - An activation beat is broadcast.
@@ -516,7 +525,7 @@ from a register. All signals are on ``core_clk``.
      - [15:0] u[2\ *i*][*t*], [31:16] u[2\ *i* + 1][*t*], as BF16, tokens in order.
    * - ``out_valid``
      - out
-     - A result row is complete.
+     - High for one cycle for each completed row.
    * - ``out_data[127:0]``
      - out
      - The row's BF16 results, token *t* in bits [16\ *t* + 15 : 16\ *t*]

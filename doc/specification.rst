@@ -31,7 +31,8 @@ Single-token mode
    Each weight block is used once. Tile *i* receives its 32 blocks on 32
    consecutive cycles while the top broadcasts the words of blocks 0 to 31
    of token 0, and accumulator entry 0 is updated on every one of those
-   cycles. A row group still takes 256 cycles.
+   cycles. A row group still takes 256 cycles. A set boundary adds up to
+   40 cycles, for the load of the set's activation scales.
 
 The weight bank is read once per cycle, in the order of its addresses, so
 each row group takes exactly 256 weight reads. The sustained rate is one
@@ -311,8 +312,10 @@ Fill
 The fill stream enters a two-beat input buffer, so that ``fill_ready``
 comes from a register. Each kind has its own holding register, which takes
 the next beat of its kind at once and writes its words into the kind's
-next bank as cycles are free. A weight beat needs two write cycles, a beat
-of activation scales or adapter words four, and a beat of weight scales
+next bank as cycles are free. The holding registers of the weight scales
+and the activation scales have room for two more beats, which wait behind
+the beat being written. A weight beat needs two write cycles, a beat of
+activation scales or adapter words four, and a beat of weight scales
 eight. Bank writes yield to the reads of the sequencer.
 
 Sequencer and broadcast
@@ -369,8 +372,11 @@ more. The handshake outputs ``fill_ready``, ``res_valid`` and
 
 The ring node observes the core reset through a synchronizer of its own,
 asserted asynchronously. While it is asserted the node withdraws a pending
-copy request and drops writes. The minimum core reset of 80 ns covers that
-synchronizer and one ``ring_clk`` edge to clear the request, the core's
+copy request and drops writes. This reset alone, and not the ring reset,
+clears the node's synchronizers of the core's busy, bad_kind and copy
+acknowledge, so that STATUS shows busy and bad_kind of a running job from
+the first read after a ring reset. The minimum core reset of 80 ns covers
+that synchronizer and one ``ring_clk`` edge to clear the request, the core's
 request synchronizer, the core reset synchronizer, the tile's reset register
 and the deepest control pipeline of the top and the tiles. The minimum ring
 reset of 40 ns covers the ring reset synchronizer and the core domain's view
@@ -400,10 +406,12 @@ of the arms stays on the free clock.
        return count
    * - ``u_data_gate`` of each holding register (``u_act_hold``,
        ``u_scale_hold`` of the activations and the weights,
-       ``u_weight_hold``, ``u_word_hold``), and the two spare gates of the
-       weight-scale holding register
-     - the holding registers (1,792 bits)
-     - a beat taken while empty, or the shift on ``written``
+       ``u_weight_hold``, ``u_word_hold``), and the two spare gates of each
+       scale holding register
+     - the holding registers (2,304 bits)
+     - a beat taken while empty, or the shift on ``written``, and for the
+       spare entries a beat that waits, or the move from the second entry
+       to the first
    * - ``u_fill.u_first_gate``, ``u_fill.u_second_gate``
      - the fill buffer's two entries (518 bits)
      - an entry's load from the input, and for the first entry the move
