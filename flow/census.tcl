@@ -20,11 +20,12 @@ set design [$block getName]
 set dbu [$block getDbUnitsPerMicron]
 
 # names that the layout steps give the cells they insert, the stream gates'
-# copies for their ports among the port cells
+# copies for their ports and a handshake's rewritten reset gate among the
+# port cells
 set inserted_names {
   clock {^clkbuf_ ^tile_clkbuf_ ^sram_clock[0-9]+$ ^tile_clock_delay[0-9]+$ ^top_clock_delay[0-9]+$ ^stream_clock_ ^branch_delay[0-9]+$}
   hold {^hold[0-9]+$ ^stream_scan[0-9]+$ ^reset_pad[0-9]+$}
-  port {^input[0-9]+$ ^output[0-9]+$ ^_[0-9]+__port$ ^rebuffer[0-9]+_port$}
+  port {^input[0-9]+$ ^output[0-9]+$ ^_[0-9]+__port$ ^rebuffer[0-9]+_port$ ^_[0-9]+__nor$ ^_[0-9]+__reset_inverter$}
   repair {^rebuffer[0-9]+$ ^max_length[0-9]+$ ^load_slew[0-9]+$}
   rebuilt {^remap[0-9]+$}
   eco {^eco_}
