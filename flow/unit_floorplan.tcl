@@ -65,6 +65,11 @@ set tile_height [height_of [lindex $tiles 0]]
 
 set core_height [snap [expr {sqrt($area / $utilization / $aspect_ratio)}] [expr {2 * $row_height}]]
 set core_width [snap [expr {$aspect_ratio * $core_height}] $site_width]
+if {[info exists core_outline]} {
+  puts [format "outline: %.3f x %.3f um from this synthesis, the fixed %.3f x %.3f um kept" \
+    $core_width $core_height {*}$core_outline]
+  lassign $core_outline core_width core_height
+}
 set pair_channel [snap $pair_channel $site_width]
 set column_width [expr {$core_width - 4 * $tile_width - 2 * $pair_channel}]
 puts [format "outline: %.1f um2 placed, core %.3f x %.3f um, tile %.3f x %.3f um, column %.3f um, spine %.3f um" \

@@ -3,6 +3,9 @@ set design lra_unit
 # outline: 3:1 at 54% of the cells, SRAMs and tile outlines, derived in the physical design document
 set utilization 0.54
 set aspect_ratio 3.0
+# The core stays the one derived at RTL freeze, which the specification's die
+# limits hold, since later RTL changes the synthesized area.
+set core_outline {636.66 212.22}
 set utilization_limits {0.50 0.66}
 set core_space 1.08
 set pair_channel 5.0
