@@ -130,6 +130,28 @@ if {[final_clock_changes check]} {
   route_details
 }
 
+# Slew over the limit that the last routes leave is mended on their
+# extracted wires: repair_design sizes or buffers the drivers, and the
+# changed nets are routed again.
+for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/route.spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $build/route.spef
+  }
+  set violations [sta::max_slew_violation_count]
+  puts "slew mend $round: $violations pins over the slew limit"
+  if {$violations == 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $routed_slew_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  route_details
+}
+
 # The technology LEF of the kit has no antenna rules and the library no
 # diode, so there is nothing to repair and the check must find nothing.
 set antennas [check_antennas -report_file $build/reports/antenna.rpt]

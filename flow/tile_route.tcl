@@ -6,5 +6,7 @@ proc routed_changes {} {}
 proc final_clock_changes {step} {return 0}
 set detailed_route_options {}
 set route_mend_rounds 2
+set slew_mend_rounds 2
+set routed_slew_margin 5
 
 source flow/route.tcl

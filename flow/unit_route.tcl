@@ -165,5 +165,6 @@ proc balance_tile_pins {block} {
 
 set detailed_route_options {}
 set route_mend_rounds 2
+set slew_mend_rounds 2
 
 source flow/route.tcl
