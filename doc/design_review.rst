@@ -389,9 +389,9 @@ R26 to R28 from the review of the closure of release 1.5.
        layout times the stream outputs from the port as well. Their
        registers stand at the pins behind one gate and one port buffer and
        have a clock branch of their own, whose delay cells the route stage
-       sets on the extracted wires. It clocks them 10 to 19 ps ahead of the
-       mean over every register at SS and 6 to 12 ps after it at FF, where
-       flat timing holds the outputs.
+       sets on the extracted wires. It clocks them 26.6 to 34.3 ps ahead of
+       the mean over every register at SS, and 0.1 to 5.7 ps ahead of it at
+       FF, where flat timing holds the outputs.
      - The flat clock check times the outputs from the port at SS, TT and
        FF (``make check-clock-flat``), and ``make stream-table`` lists every
        stream port

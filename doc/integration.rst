@@ -15,11 +15,11 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their final layouts
 into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
 session logs and constraint comparisons into ``build/handoff/logs``. Each
-file name begins with its level (``LEVEL`` below). The views of release
-1.3 were built by ``make handoff`` in the clean build of commit 45145c4,
-right after its ``make signoff``, in 56 s at two threads, and all
-twelve stand-alone constraint files passed their comparison (largest
-difference 0.001 ps).
+file name begins with its level (``LEVEL`` below). On the layouts of the
+release 1.6 build (``make signoff`` on a clean checkout) all twelve
+stand-alone constraint files passed the comparison of ``make handoff``,
+with a largest difference of 0.001 ps over 1,346 slacks for each file of
+the tile and 964 for each file of the top.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +82,8 @@ timing needs nothing more. A clock tree builder reads the groups as the
 insertion delay behind the pin when it balances the pin against other
 sinks, and ``report_clock_latency -include_internal_latency`` and
 ``report_clock_skew -include_internal_latency`` add them to the latency at
-the pin. The views of release 1.3 carry these rising-edge figures at a
-transition of 0 ps.
+the pin. The views of the release 1.6 build carry these rising-edge
+figures at a transition of 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -93,17 +93,17 @@ transition of 0 ps.
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``lra_tile`` ``core_clk``
-     - 135.7 / 169.4
-     - 100.4 / 127.0
-     - 80.5 / 103.7
+     - 138.4 / 181.6
+     - 105.2 / 135.1
+     - 86.3 / 109.5
    * - ``lra_unit`` ``core_clk``
-     - 297.9 / 413.2
-     - 217.6 / 309.0
-     - 173.0 / 250.7
+     - 329.7 / 420.1
+     - 246.2 / 320.8
+     - 198.8 / 264.6
    * - ``lra_unit`` ``ring_clk``
-     - 48.2 / 53.6
-     - 37.0 / 41.4
-     - 31.0 / 35.0
+     - 50.1 / 92.4
+     - 38.4 / 68.2
+     - 32.2 / 54.4
 
 The timing model cannot keep exceptions that end at pins inside the block,
 so the top's model gives ``core_rst_n`` setup and hold arcs against
@@ -113,16 +113,16 @@ check at the chip level, where the two clocks are asynchronous.
 The project's constraints take the reference of every port delay from a
 helper of the sign-off command, which picks the register nearest the mean
 clock arrival of the layout when the constraints are read. A stand-alone
-copy gives that register's early and late clock arrival in the final
-layout as numbers in its place, so it is written for each corner. It holds
-the common constraints inline, sources no file and sets the clocks
-propagated. With a reference pin the timer also removes the pessimism of
-the clock path that a port's register shares with the reference register,
-up to 37 ps at the top's outputs at SS. A number shares no clock path, so
-each output delay carries that credit as well, by group of ports. The
-credit of a port is taken over its worst paths, since one output can be
-reached both from a register, which shares clock path with the reference,
-and from an input port, which shares none (``ring_rst_n`` to
+copy gives that register's early and late clock arrival in the final layout
+as numbers in its place, so it is written for each corner. It holds the
+common constraints inline, sources no file and sets the clocks propagated.
+With a reference pin the timer also removes the pessimism of the clock path
+that a port's register shares with the reference register, up to 27 ps at
+the top's outputs at SS in either mode. A number
+shares no clock path, so each output delay carries that credit as well, by
+group of ports. The credit of a port is taken over its worst paths, since
+one output can be reached both from a register, which shares clock path with
+the reference, and from an input port, which shares none (``ring_rst_n`` to
 ``ring_out_valid``).
 
 ``make handoff`` reads each copy into a fresh session with the final
@@ -141,9 +141,7 @@ The layout flow reads each level's constraints with a few margins of its
 own (``sdc/lra_unit.sdc``), which sign-off and the hand-off views do not
 carry. They stand for the difference between flat timing's port reference,
 the mean clock arrival over every register of the unit, and the top's own
-mean, from which sign-off counts. On the first release 1.5 layout the flat
-reference came 40.2 ps later at SS and 35.1 ps later at FF (41.9 and
-34.8 ps on release 1.3, about 30 and 25 ps on release 1.2).
+mean, from which sign-off counts.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +164,11 @@ reference came 40.2 ps later at SS and 35.1 ps later at FF (41.9 and
        timing's requirement on the extracted wires
      - the outputs' and the input's budgets
 
+On the release 1.6 layout the late clock arrival of flat timing's reference
+register is 27.6 ps after that of sign-off's reference register at SS and
+27.1 ps after it at FF, within the 30 ps of the core inputs and the 48 ps
+of the stream outputs.
+
 The reset ports arrive in the flow as in sign-off, so the flow repairs the
 removal at both stages of the reset synchronizers as sign-off times it. The
 port-to-port path from ``core_rst_n`` through the handshake gates to
@@ -173,8 +176,8 @@ port-to-port path from ``core_rst_n`` through the handshake gates to
 minimum delay of 0 ps takes back the outputs' offset, and the route stage
 pads the path's own delay to the flat reference's early-to-late spread
 plus the hold uncertainty and 5 ps, read from the tiles' views (Physical
-design, Reset timing): on the release layout 54.2 and 65.1 ps against
-46.4 ps required.
+design, Reset timing): on the release 1.6 layout 55.7 ps to ``res_valid``
+and 61.7 ps to ``fill_ready`` against 45.7 ps required.
 
 The flow also repairs to hold margins of 15 ps in the clock-tree stage and
 10 ps on the global routes and the extracted wires, where only the ends
@@ -304,13 +307,13 @@ outside these 3%.
      - Run
    * - ``lra_tile``
      - 1%
-     - 0.25% (1.75 mV)
-     - whole sign-off of ``lra_tile`` in ``make signoff`` at commit 45145c4
+     - 0.26% on VSS (1.81 mV) and 0.25% on VDD (1.77 mV)
+     - whole sign-off of ``lra_tile`` in the release 1.6 build
    * - ``lra_unit``
      - 2%
-     - 1.24% on VDD (8.66 mV) and 1.20% on VSS (8.38 mV), both worst at the
+     - 1.24% on VDD (8.68 mV) and 1.20% on VSS (8.40 mV), both worst at the
        scale SRAM in the middle of the column
-     - whole sign-off of ``lra_unit`` in ``make signoff`` at commit 45145c4
+     - whole sign-off of ``lra_unit`` in the release 1.6 build
 
 The drop is computed at TT (0.7 V) with the power of the sign-off workload,
 which adds an assumed 3 mW for each SRAM to the power of its typical view
@@ -353,9 +356,9 @@ are clocked at about the time of the unit's registers.
 
 Counted flat from the ``core_clk`` port to every register of the top and the
 tiles, the insertion delay must stay within 595 ps and the skew within
-100 ps across the tile boundaries. ``make check-clock-flat`` in ``make
-signoff`` at commit 45145c4, with the netlists and SPEF of both levels,
-measured:
+100 ps across the tile boundaries. ``make check-clock-flat`` in the release
+1.6 build (``make signoff`` on a clean checkout), with the netlists and SPEF
+of both levels, measured:
 
 .. list-table::
    :header-rows: 1
@@ -364,14 +367,14 @@ measured:
      - Insertion (ps)
      - Skew (ps)
    * - SS
-     - 417.5
-     - 97.1
+     - 427.4
+     - 73.4
    * - TT
-     - 311.8
-     - 79.6
+     - 324.6
+     - 62.2
    * - FF
-     - 252.7
-     - 69.1
+     - 266.6
+     - 55.3
 
 Port budgets
 ~~~~~~~~~~~~
@@ -426,10 +429,11 @@ layout, whose arrival each stand-alone constraint file gives for its corner
 delay after the edge reaches that register, and must not change before it.
 Each output leaves the partner its output delay for its own path and setup,
 ending at the next edge as it reaches that register. The whole sign-off of
-``lra_unit`` found the port registers clocked within 28.5 ps of the
-reference at SS and 35.3 ps at FF, the stream registers latest. A partner clocked by a tree that balances the unit by its
-clock-tree groups sees the edge at about the same time, and the budgets then
-apply to it as they stand. A partner clocked earlier, as early as the
+``lra_unit`` found the port registers clocked within 12.9 ps of the
+reference at SS, latest a fill register, and within 36.0 ps at FF, latest a
+result register. A partner clocked by a tree that balances the unit by its
+clock-tree groups sees the edge at about the same time, and the budgets
+then apply to it as they stand. A partner clocked earlier, as early as the
 ``core_clk`` port, launches its outputs into the unit earlier. That eases
 their setup and shortens their hold by the difference, which the chip must
 make up with delay on those inputs.
@@ -447,8 +451,7 @@ edge reaches the ``core_clk`` port. A change of ``fill_ready`` or
 ``res_valid`` that ``core_rst_n`` causes is timed from the reference
 register, like the reset itself, so a partner clocked earlier than that
 register must have ``core_rst_n`` launched earlier by the same amount.
-``make check-clock-flat`` in ``make signoff`` at commit 45145c4 measured at
-SS:
+``make check-clock-flat`` in the release 1.6 build measured at SS:
 
 .. list-table::
    :header-rows: 1
@@ -458,25 +461,25 @@ SS:
      - Valid at the pins
      - Slack
    * - results (130 registers)
-     - 361.0 to 365.3 ps
-     - 495.7 ps
-     - +25.3 ps
+     - 370.7 to 378.4 ps
+     - 511.1 ps
+     - +9.9 ps
    * - ``fill_ready``
-     - 361.0 ps
-     - 516.0 ps
-     - +60.0 ps
+     - 370.8 ps
+     - 541.5 ps
+     - +34.5 ps
 
 Each stream output leaves its register through one gate and one port
 buffer, and the stream registers have a clock branch of their own, so that
-the 130 result outputs are valid within 7 ps of each other at SS (``make
+the 130 result outputs are valid within 4.9 ps of each other at SS (``make
 stream-table`` lists every stream port with its register, clock arrival,
 cells and wires). Flat timing takes its reference as the mean arrival over
 every register of both levels, which lies later than the reference of the
 hand-off constraints (Estimates and model limits). Against it the stream
-outputs hold for at least 9.0 ps at FF (``make check-flat-timing``), the
-results for at least 9.8 ps. A
-result receiver clocked as late as that mean still sees the outputs hold,
-by that margin less its own hold time.
+outputs hold for at least 1.7 ps at FF in both modes (``res_valid``, ``make
+check-flat-timing``), and the result data for at least 2.1 ps. A result
+receiver clocked as late as that mean still sees the outputs hold, by that
+margin less its own hold time.
 
 Resets
 ------
@@ -597,12 +600,12 @@ patterns are part of the hand-off.
 The placed top has nine chains. Core chain *k* enters tile *k* from
 ``scan_in[k]``, runs through the tile's chains 0 to 3 in turn and then
 through a strip of the top's flip-flops to ``scan_out[k]`` on the south
-edge. The chains of the signed-off tile hold 1,804, 1,804, 1,804 and 1,802
-flip-flops, 7,214 in all. The lengths below are those of the top's layout
-built by ``make signoff`` at commit 45145c4, as its placement stitched the
-chains, and
-``make check-scan-unit CHECK_STAGE=final`` shifted all nine chains of the final
-netlists with no bit wrong.
+edge. The chains of the signed-off tile hold 1,806, 1,806, 1,806 and 1,804
+flip-flops, 7,222 in all. The lengths below are those of the top's layout
+in the release 1.6 build (``make signoff`` on a clean checkout), as its
+placement stitched the chains, and ``make check-scan-unit
+CHECK_STAGE=final`` shifted all nine chains of the final netlists with no
+bit wrong.
 
 .. list-table::
    :header-rows: 1
@@ -615,58 +618,56 @@ netlists with no bit wrong.
    * - 0
      - ``core_clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - ``u_tile0``, then 902 of the top
-     - 8,116
+     - ``u_tile0``, then 973 of the top
+     - 8,195
    * - 1
      - ``core_clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - ``u_tile1``, then 902 of the top
-     - 8,116
+     - ``u_tile1``, then 973 of the top
+     - 8,195
    * - 2
      - ``core_clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - ``u_tile2``, then 902 of the top
-     - 8,116
+     - ``u_tile2``, then 973 of the top
+     - 8,195
    * - 3
      - ``core_clk``
      - ``scan_in[3]``, ``scan_out[3]``
-     - ``u_tile3``, then 902 of the top
-     - 8,116
+     - ``u_tile3``, then 973 of the top
+     - 8,195
    * - 4
      - ``core_clk``
      - ``scan_in[4]``, ``scan_out[4]``
-     - ``u_tile4``, then 903 of the top
-     - 8,117
+     - ``u_tile4``, then 974 of the top
+     - 8,196
    * - 5
      - ``core_clk``
      - ``scan_in[5]``, ``scan_out[5]``
-     - ``u_tile5``, then 902 of the top
-     - 8,116
+     - ``u_tile5``, then 973 of the top
+     - 8,195
    * - 6
      - ``core_clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - ``u_tile6``, then 902 of the top
-     - 8,116
+     - ``u_tile6``, then 973 of the top
+     - 8,195
    * - 7
      - ``core_clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - ``u_tile7``, then 898 of the top
-     - 8,112
+     - ``u_tile7``, then 969 of the top
+     - 8,191
    * - 8
      - ``ring_clk``
      - ``scan_in[8]``, ``scan_out[8]`` (west edge)
      - the ring node
-     - 84
+     - 85
 
-From release 1.5 the chains also carry the spare flops (Spare cells and
-metal-only changes), which the stitch takes in by place like any other.
-The tile's four chains hold its 8 spare flops between them, so each core
-chain of the top grows by the 8 of its tile and by the top's spare flops
-in its strip, one for each cluster there. Chain 8 grows by the one of the
-ring node's cluster. After the clock tree the top's part of each chain is
+The chains also carry the spare flops (Spare cells and metal-only changes),
+which the stitch takes in by place like any other. The lengths above
+include the tile's 8 spare flops in each core chain, the top's spare flop
+of each cluster in the chain's strip and, in chain 8, the one of the ring
+node's cluster. After the clock tree the top's part of each chain is
 ordered again by clock leaf, which changes the order of its flip-flops but
-not their number. The lengths above are those of release 1.3, which had no
-spare cells.
+not their number.
 
 Clock gates and test mode
 -------------------------
@@ -693,12 +694,12 @@ the enables are not held while the chains move. In functional operation
 ``test_mode`` must be held at 0, as the functional constraints assume.
 
 Between jobs the root gates are closed, so the 57,712 registers of the eight
-tiles see no clock edge, and the top's gates hold 6,193 of its 7,303
-registers, while the trunk, the top's 1,110 ungated registers and the SRAM
-clock pins keep running. ``make check-idle-power`` in ``make
-signoff`` at commit 45145c4 measured the idle standard-cell power on the
-final netlists at 3.5% of full load (3.12 against 89.19 mW at TT), against
-the limit of 15%. The figure rests on the following:
+tiles see no clock edge, and the top's gates hold 6,705 of its 7,817
+registers, while the trunk, the top's 1,112 ungated registers and the SRAM
+clock pins keep running. ``make check-idle-power`` in the release 1.6 build
+measured the idle standard-cell power on the final netlists at 3.5% of full
+load (3.13 against 89.73 mW at TT), against the limit of 15%. The figure
+rests on the following:
 
 * Idle is the last 200 ``core_clk`` cycles (222 ns) of the testbench's
   workload run, after the job has ended and STATUS reads idle, with the
@@ -775,9 +776,12 @@ levels again from synthesis with the rule in the RTL, the reset ports timed
 in the flow as in sign-off, and the spare cells. Its ports, pins, port
 budgets and reset rules are those of release 1.4. Its closure (commit
 b8a6982) lays out both levels once more from the same RTL, with the spare
-gates' functional enable on ``test_mode``, and is the layout that is
-signed off and the base of the metal-only change that follows; its ports,
-pins, port budgets and reset rules are unchanged.
+gates' functional enable on ``test_mode``, and its ports, pins, port
+budgets and reset rules are unchanged. Release 1.6 keeps the tile of that
+closure and lays out the top again from synthesis, with two spare beats
+in the activation-scale holding register and with the ring node's
+synchronizers of busy, bad_kind and the copy acknowledge reset by the core
+reset alone. Its ports, die and port budgets are those of release 1.5.
 
 Estimates and model limits
 --------------------------
@@ -804,9 +808,9 @@ Estimates and model limits
   out of all power figures.
 * The top's view counts each tile by its clock pin, and flat timing counts
   every tile register. The two references of the port budgets therefore
-  differ by 41.9 ps at SS and 34.8 ps at FF on release 1.3, and the flow
-  times the core inputs' setup and the stream outputs' hold with margins
-  of 30 and 25 ps toward the later one.
+  differ, and the flow times the core inputs' setup and the stream
+  outputs' hold with margins toward the later one (Flow constraints against
+  sign-off).
 * ASAP7 has no LVS deck and no antenna rules. The GDS's metal and vias are
   traced to the cells' and tiles' pins, and no device is extracted. The DRC
   deck ran on 36 of the tile's 72 windows of 10 um and on 282 of the top's

@@ -270,7 +270,7 @@ so these figures are estimates.
 Top
 ---
 
-The top holds the eight tiles, the ten SRAMs and about 27,000 cells of its
+The top holds the eight tiles, the ten SRAMs and about 28,000 cells of its
 own. Its floorplan follows the data flow: the tiles stand in two rows of
 four with their ports facing a horizontal spine, and the spine widens in the
 middle into a column that holds the SRAMs, the broadcast sources, the fill
@@ -315,6 +315,14 @@ M9 straps.
    * - Spine (212.22 − 2 × 59.67)
      - 92.88 um
 
+The table derives the core from the first synthesis of the top, and the
+core is the same at RTL freeze. The floorplan keeps that core
+(``core_outline`` in the top's settings), because sign-off holds the die
+area to the outline of RTL freeze, and prints beside it the outline that
+the present synthesis would give. The present synthesis (27,936 cells,
+7,817 flip-flops, 4,139.2 um²) places 73,374.7 um², or 54.3% of the core,
+and would give a core of 638.28 × 212.76 um.
+
 The column width hardly depends on the tile size. With a 2:1 tile of area
 *A* it is about 151 um less twice the pair channel, because the core width
 grows with the square root of 8\ *A* as the tile width does. The floorplan
@@ -329,7 +337,10 @@ their port edge faces south onto the spine. Tiles 4 to 7 form the south row,
 mirrored (MX), with their port edge facing north. The column splits each row
 into a west and an east pair, and the broadcast arm on each side of the
 column feeds the four tiles of its pair of pairs: the west arm tiles 0, 1, 4
-and 5, the east arm tiles 2, 3, 6 and 7.
+and 5, the east arm tiles 2, 3, 6 and 7. The placer moves each macro, tile
+or SRAM, onto the routing tracks by less than a track, so the places in the
+tables below, which are those of the final layout, differ from the computed
+ones by up to 0.072 um.
 
 .. list-table::
    :header-rows: 1
@@ -339,10 +350,10 @@ and 5, the east arm tiles 2, 3, 6 and 7.
      - Lower left (um)
    * - u_tile0, u_tile1, u_tile2, u_tile3
      - R0
-     - (1.08, 153.63), (125.388, 153.63), (394.092, 153.63), (518.40, 153.63)
+     - (1.152, 153.63), (125.424, 153.63), (394.128, 153.63), (518.40, 153.63)
    * - u_tile4, u_tile5, u_tile6, u_tile7
      - MX
-     - (1.08, 1.08), (125.388, 1.08), (394.092, 1.08), (518.40, 1.08)
+     - (1.152, 1.08), (125.424, 1.08), (394.128, 1.08), (518.40, 1.08)
 
 Central column
 ~~~~~~~~~~~~~~
@@ -380,42 +391,42 @@ waist, because its read data go to the broadcast source.
    * - u_wgt_ram0
      - fakeram_256x128
      - MY
-     - (245.808, 129.06)
+     - (245.808, 129.072)
      - west side channel
    * - u_act_ram0
      - fakeram7_256x256
      - MY
-     - (274.30, 129.06)
+     - (274.30, 129.072)
      - centre channel
    * - u_act_ram1
      - fakeram7_256x256
      - R0
-     - (331.27, 129.06)
+     - (331.27, 129.072)
      - centre channel
    * - u_wgt_ram1
      - fakeram_256x128
      - R0
-     - (376.292, 129.06)
+     - (376.292, 129.072)
      - east side channel
    * - u_adp_ram0, u_adp_ram1
      - fakeram_256x64
      - MY
-     - (245.808, 1.08), (245.808, 43.20)
+     - (245.808, 1.104), (245.808, 43.20)
      - channel to the weight-scale stack
    * - u_wsc_ram0, u_wsc_ram1
      - fakeram7_256x32
      - MY
-     - (274.30, 1.08), (274.30, 43.20)
+     - (274.30, 1.104), (274.30, 43.20)
      - fill and drain logic
    * - u_asc_ram
      - fakeram7_128x64
      - R0
-     - (347.80, 63.72)
+     - (347.80, 63.744)
      - fill and drain logic
    * - u_res_ram
      - fakeram_256x128
      - R0
-     - (376.292, 1.08)
+     - (376.292, 1.104)
      - fill and drain logic
 
 Keep-outs and regions
@@ -605,11 +616,12 @@ and 7 in that order, so that each strip lies near the tile of its chain.
 The RTL feeds tile *k* from ``scan_in[k]`` and joins the tile's four chains
 in order, so the layout keeps those connections. The top's flip-flops of
 chain *k* follow the tile's ``scan_out[3]``, walked from the north end of
-their strip down to ``scan_out[k]`` on the south edge. Chain 8 holds the 84 flip-flops of ``ring_clk`` and
-starts and ends on the west edge. Each core chain holds 902 or 903 of the
-top's 7,213 flip-flops on ``core_clk`` (chain 7 holds 898) and the four chains
-of its tile. The two reset synchronizers are left out, since they reset
-asynchronously.
+their strip down to ``scan_out[k]`` on the south edge. Chain 8 holds the
+85 flip-flops of ``ring_clk`` and starts and ends on the west edge. Each
+core chain holds 973 or 974 of the top's 7,781 flip-flops on ``core_clk``
+(chain 7 holds 969) and the four chains of its tile, spare flops included.
+The six flip-flops of the reset synchronizers are left out, since they
+reset asynchronously.
 
 Once the clock tree stands, the top's part of each chain is ordered again
 by clock leaf, as the tile's chains are (Tile, Scan), and so is the ring
@@ -634,7 +646,7 @@ Clock tree
 The eight root gates ``u_tile_cg0`` to ``u_tile_cg7`` are placed in one row
 four rows above the ``core_clk`` pin, in the west-to-east order of their
 tiles, and fixed, so that every tile branch leaves the root at once. The
-top's own 28 gates (specification, clocks, resets and test) are left where
+top's own 30 gates (specification, clocks, resets and test) are left where
 placement puts them, beside their registers, and become leaves of the top's
 tree; the two job gates of the spine arms among them too. In the root row
 they made the tiles' latest clock pin 39 ps later (run record of release
@@ -674,9 +686,10 @@ late arrival at its registers at SS, 172.1 ps on the closure tile), so that
 a change of the tile's tree moves the top's target with it (design review
 R26), and the lead is 59.8 ps: on the release 1.5 tile the views give
 175.8 ps, and 175.8 − 59.8 = 150 − 34 keeps the target that the release
-1.5 layout was built to. On the closure layout the flat clock check reads
-the top's registers at a mean of 371.0 ps at SS and the tiles' at 409.8 ps
-(u_tile0), against 362.8 and 404.0 ps on release 1.5.
+1.5 layout was built to. On the release 1.6 layout the flat clock check
+reads the top's registers at a mean of 381.7 ps at SS and the tiles' at
+405.9 to 410.3 ps. The integration notes list its insertion and skew at
+each corner (Clocks).
 
 The delay cells take about 40 ps each at SS, and the wires to the tile pins
 are estimated, so on the extracted wires the tiles' registers lay up to
@@ -693,7 +706,7 @@ that leaves violations is followed by up to two rounds in which the nets
 named in the violations lose their wires and are routed again with the
 others standing; the release 1.5 layout needed none.
 
-The top's registers stay about 45 ps ahead of the tiles' at SS, and the
+The top's registers stay about 25 ps ahead of the tiles' at SS, and the
 registers of the stream outputs have a branch of their own, because design
 review S3 counts the result and ``fill_ready`` outputs from the edge at the
 ``core_clk`` port (1,111 − 35 − 555 = 521 ps for the results) while flat
@@ -710,7 +723,11 @@ size beside the pin (``INVx4`` for the results, ``NOR2x2`` for the reset gate
 of ``res_valid`` and ``fill_ready``, ``BUFx6f`` at the pin, which the route
 stage may trade for a slower one, below), and repair leaves
 these cells and nets alone. A gate that also drives the core's logic gets a
-copy that drives the port buffer alone, which 129 of the results need. The
+copy that drives the port buffer alone, which 129 of the results need.
+Synthesis can write a handshake's reset gate as an AND2 of the reset and
+the inverted register (``fill_ready`` on this layout). The stage rewrites
+it as a NOR2 of the register and the reset, with an inverter of its own on
+the reset beside the gate, so that the register drives the gate itself. The
 registers hang on a branch from the root buffer's net: delay cells at its
 head, four ``BUFx16f`` stages at points counted from the ``core_clk`` pin in
 the central column with about 500 um of wire between them, and leaf buffers
@@ -727,12 +744,11 @@ release 1.5 the tune reads it against flat timing's reference itself
 (below), with aims of 2 ps of flat hold and 12 ps of S3, and then each
 output still under 3 ps takes a slower port buffer (``BUFx5``, ``BUFx4f``
 and so on, eight in all), the first that brings its hold to 3 ps while its
-own S3 stays at 12 ps, else the best of the two. On the closure layout the
-pass on the final wires kept three cells at the branch's head, the last a
-``BUFx4`` of the L flavour (the pass on the extracted wires had chosen its
-R flavour), and changed 129 of the 131 port buffers; the result registers
-are clocked at
-365.6 to 373.0 ps at SS and 243.5 to 249.2 ps at FF.
+own S3 stays at 12 ps, else the best of the two. On the release 1.6 layout
+both passes kept three cells at the branch's head, the last a ``BUFx4`` of
+the R flavour, and the pass on the final wires changed 7 of the 131 port
+buffers. The result registers are clocked at 370.7 to 378.4 ps at SS and
+243.6 to 249.2 ps at FF.
 
 A stream register's scan hop to a register that is not a stream register
 goes through a buffer of its own, so that repair can pad its hold while the
@@ -741,10 +757,10 @@ register: at the load, as before, it left a 170 um hop on the output of
 ``u_drain.data[91]`` (25 fF, 85.5 ps at SS) and took 19 ps of S3 on the
 first closure layout.
 
-Flat timing's reference comes 40.2 ps later at SS and 35.1 ps later at FF
-than the top's own mean on the release 1.5 layout, which sign-off and the
-flow count from (41.9 and 34.8 ps on release 1.3, about 30 and 25 ps on
-release 1.2). Once the tree stands, the flow constraints let every core
+Sign-off and the flow count the ports from the register at the top's own
+mean. On the release 1.6 layout the late clock arrival of flat timing's
+reference register comes 27.6 ps after that register's at SS and 27.1 ps
+after it at FF. Once the tree stands, the flow constraints let every core
 input arrive 30 ps later for setup, and they hold the stream outputs 48 ps
 and the scan outputs 20 ps longer than their budgets ask, on top of the
 flow's hold margin. The inputs keep their hold from the top's mean, because
@@ -759,18 +775,19 @@ views: the late arrival averaged over every register of the unit, each
 tile's 7,214 registers at the late arrival of its clock pin plus the tile's
 mean late insertion at FF, and the top's own registers at theirs (the SRAMs,
 clock gates and spare flops left out), plus a lag of 4.0 ps. The lag is
-what flat timing showed beyond that mean on the closure layout (its
-reference pin at 269.5 ps against 265.5 ps): the views are written from an
-ideal clock pin, while the tiles' pins see the top's slew, and flat timing
-takes one register near the mean. The stream tune and the route stage's
+what flat timing showed beyond that mean on the closure layout of release
+1.5: the views are written from an ideal clock pin, while the tiles' pins
+see the top's slew, and flat timing takes one register near the mean. On
+the release 1.6 layout the mean is 264.7 ps and flat timing's reference
+pin 268.0 ps, a lag of 3.3 ps. The stream tune and the route stage's
 reset pads read hold against this reference, and the final report of the
 top gives it for every stream output in a session of FF alone
 (``reports/final_stream_outputs.txt``, written by
 ``flow/unit_stream_report.tcl``, and the line ``FF stream_hold_flat_ps`` of
 the final summary). The summary's own hold figures leave the register paths
 to the stream outputs to that report, so the flow's final report reads
-clean where flat timing is clean; on the closure layout it reads +2.4 ps
-there against +3.2 ps in flat timing. The offsets of the flow's
+clean where flat timing is clean. On the release 1.6 layout it reads
++0.9 ps there against +1.7 ps in flat timing. The offsets of the flow's
 constraints stay for repair, and the differences that remain are listed in
 the integration notes.
 
@@ -795,38 +812,41 @@ FF the path's own delay from the port must therefore be at least
 
    requirement = (late − early arrival of the reference) + 8 ps uncertainty
 
-which is 36.9 + 8 = 44.9 ps on the release 1.5 layout (227.4 and 264.3 ps
-at ``u_tile1/u_input.wgt_data_q[89]``) and 39.7 + 8 = 47.7 ps on the first
-closure layout, where the path had 39.1 ps. With the routed margin of 10 ps
-the plan asked for a minimum delay with ``-ignore_clock_latency`` of about
-57 ps. On the first closure layout that form held nothing: the flow's timer
-counts the reference pin's arrival into the input's external delay (207.5 ps
-at FF) even with ``-ignore_clock_latency``, and adds the outputs' offset to
-the requirement, so the flow read the path at +141.6 ps while flat timing
-read −8.5 ps at both outputs. Without a constraint the outputs' offset asked
-the path for some 80 ps, and repair's buffers took its setup at SS to 5 ps.
+which is 37.5 + 8 = 45.5 ps in flat timing of the release 1.6 layout (230.5
+and 268.0 ps at ``u_tile1/u_adapter.current_a[78]``). With the routed margin
+of 10 ps the plan asked for a minimum delay with ``-ignore_clock_latency``
+of about 57 ps. On the first closure layout that form held nothing: the
+flow's timer counts the reference pin's arrival into the input's external
+delay (207.5 ps at FF) even with ``-ignore_clock_latency``, and adds the
+outputs' offset to the requirement, so the flow read the path at +141.6 ps
+while flat timing read −8.5 ps at both outputs. Without a constraint the
+outputs' offset asked the path for some 80 ps, and repair's buffers took its
+setup at SS to 5 ps.
 
 The flow therefore takes the offset off the path with a minimum delay of
 0 ps (which holds nothing by itself) and pads the path by measurement: on
-the extracted wires, after the stream tune and again on the final wires,
-the route stage reads the reference's late and early arrival at FF from the
+the extracted wires, after the stream tune and again on the final wires, the
+route stage reads the reference's late and early arrival at FF from the
 tiles' views (as the stream tune does), and puts delay cells (``BUFx2``, R
 flavour, up to four) ahead of each handshake gate's reset input until the
-path's delay from the port reaches the requirement plus 5 ps. On the
-closure layout the requirement is 38.4 + 8 = 46.4 ps, the pad's target
-51.4 ps, and the paths have 54.2 ps (``res_valid``, one delay cell) and
-65.1 ps (``fill_ready``, two), placed on the extracted wires; flat timing
-holds both (hold at FF +3.2 ps and up over all
-outputs). The setup of the path at SS keeps +5.5 ps by the flow, whose
-inputs arrive 30 ps later than sign-off's, and recovery and removal at the
-synchronizers are unchanged by the pads, which stand after the branch to
-them. The figure is derived again on every layout, since the reference
-moves with the tiles' insertion.
+path's delay from the port reaches the requirement plus 5 ps. On the release
+1.6 layout the route stage reads the requirement as 37.7 + 8 = 45.7 ps and
+the pad's target as 50.7 ps, and it placed two delay cells on each path on
+the extracted wires. Repair after them resized the two of ``res_valid`` to a
+``BUFx2`` and a ``BUFx6f`` of the L flavour, and the paths have 55.7 ps
+(``res_valid``) and 61.7 ps (``fill_ready``, whose rewritten reset gate adds
+its own inverter, Clock tree). Flat timing holds both, by at least 12.2 ps
+at FF (``make stream-table``). The setup of the path at SS keeps +6.8 ps by
+the flow, whose inputs arrive 30 ps later than sign-off's, and recovery and
+removal at the synchronizers are unchanged by the pads, which stand after
+the branch to them. The figure is derived again on every layout, since the
+reference moves with the tiles' insertion.
 
-The register path to ``res_valid`` in shift mode, −0.5 ps on release 1.5,
-is held by the output's own port buffer: ``res_valid`` takes a ``BUFx5``
-in place of the ``BUFx6f`` (stream tune above), about 2 ps more at FF, and
-reads +3.5 ps in shift and +3.2 ps in func in flat timing.
+The register path to ``res_valid`` is held by the output's own port
+buffer: ``res_valid`` takes a ``BUFx4f`` in place of the ``BUFx6f`` (stream
+tune above) and reads +2.8 ps in shift and +1.7 ps in func in flat timing.
+No port buffer of the eight brings it to the tune's 3 ps while its S3 stays
+at 12 ps.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -870,47 +890,7 @@ buffers by the net group of the driver that they serve. Placed cells are all
 instances but taps, end caps, fill, tiles and SRAMs, as sign-off counts
 them. The spare cells are a class of their own (Spare cells), and the
 top's ``stream_scan`` buffers count with the hold buffers. The figures
-below are from the final layouts of release 1.5 (commit 1752f06), and those
-of release 1.3 (commit 45145c4), which had no spare cells, are in brackets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Class
-     - ``lra_tile``
-     - ``lra_unit``
-   * - Logic from synthesis, and rebuilt by setup repair
-     - 13,364 (13,355)
-     - 19,468 (19,609)
-   * - Tie cells
-     - 0
-     - 12
-   * - Flip-flops
-     - 7,214
-     - 7,303
-   * - Clock gates
-     - 76
-     - 36
-   * - Clock tree
-     - 422 (411)
-     - 654 (545)
-   * - Hold buffers
-     - 2,665 (1,483)
-     - 4,894 (8,310)
-   * - Port buffers, and the stream gates' copies
-     - 671
-     - 605 (609)
-   * - Repair buffers
-     - 742 (728)
-     - 9,500 (8,181)
-   * - Spare cells
-     - 114
-     - 774
-   * - Placed cells
-     - 25,268 (23,938)
-     - 43,246 (44,605)
-
-On the closure layouts of release 1.5 (commit b8a6982, the release build):
+below are from the final layouts of the release 1.6 build.
 
 .. list-table::
    :header-rows: 1
@@ -920,53 +900,44 @@ On the closure layouts of release 1.5 (commit b8a6982, the release build):
      - ``lra_unit``
    * - Logic from synthesis, and rebuilt by setup repair
      - 13,363
-     - 19,469
+     - 20,072
    * - Tie cells
      - 0
      - 12
    * - Flip-flops
      - 7,214
-     - 7,303
+     - 7,817
    * - Clock gates
      - 76
-     - 36
+     - 38
    * - Clock tree
      - 403
-     - 675
-   * - Hold buffers (the top's with 127 stream scan buffers and 3 reset pads)
+     - 664
+   * - Hold buffers (the top's with 128 stream scan buffers and 4 reset pads)
      - 1,305
-     - 3,004
-   * - Port buffers, and the stream gates' copies
+     - 2,944
+   * - Port buffers, the stream gates' copies, and a rewritten reset gate
+       with its inverter
      - 671
-     - 608
+     - 611
    * - Repair buffers
      - 702
-     - 9,620
-   * - Spare cells (the spare gates' tie cells gone)
+     - 6,566
+   * - Spare cells
      - 113
      - 772
    * - Placed cells
      - 23,847
-     - 41,499
-
-The flat design then holds 8 × 23,847 + 41,499 = 232,275 placed cells, of
-which 8 × 113 + 772 = 1,676 are spares, against the aim of 237,000.
+     - 39,496
 
 The requirements estimate about 206,000 placed cells for the unit, 24,000
-for each tile and 14,000 for the top. The flat design has 8 × 25,268 +
-43,246 = 245,390 (236,109 in release 1.3, 230,758 in release 1.2), over the
-237,000 aimed at for release 1.5 (README, Known limitations). The tile
-holds 32 lanes, the most that the requirements accept. Its hold buffers
-came to 2,665, 1,299 of them on the adapter's register-to-register paths
-where release 1.3 had about 200, because the tree builder balanced the
-adapter's gated branches worse on this placement: the same flow without
-the spare stage gave 1,750 and with the spare gate off the tile's tree
-3,000 (run record of release 1.5). The top's own logic is larger than
-planned because of the 2,048-bit u store and the fill holding registers,
-and its repair buffers serve nets that cross a tile row or an arm. Its
-hold buffers fell from 8,310 to 4,894 with the chains ordered by clock
-leaf (Hold buffers of the top), and most of those left stand on the SRAMs'
-inputs.
+for each tile and 14,000 for the top. The flat design holds 8 × 23,847 +
+39,496 = 230,272 placed cells, of which 8 × 113 + 772 = 1,676 are spares,
+against the aim of 237,000. The tile holds 32 lanes, the most that the
+requirements accept. The top's own logic is larger than planned because of
+the 2,048-bit u store and the fill holding registers, and its repair
+buffers serve nets that cross a tile row or an arm. Most of its hold
+buffers stand on the SRAMs' inputs (Hold buffers of the top).
 
 The top's repair buffers by net group, on the final layout, are below. Far
 is the distance from the driver to its farthest load, and spacing that
@@ -981,60 +952,75 @@ distance over the stages on the way.
      - Far (um)
      - Spacing (um)
    * - Tile results to the drain
-     - 831
-     - 1,761
-     - 397
-     - 99
+     - 894
+     - 1,892
+     - 403
+     - 134
    * - Activation arms, repeaters to tiles
-     - 551
-     - 2,003
-     - 220
-     - 74
+     - 542
+     - 945
+     - 238
+     - 119
    * - Activation arms, column to repeaters
-     - 278
-     - 722
-     - 195
-     - 98
+     - 280
+     - 282
+     - 212
+     - 106
    * - Weight bus, repeaters to tiles
-     - 277
-     - 998
-     - 229
-     - 57
+     - 272
+     - 475
+     - 237
+     - 118
    * - Weight bus, column to repeaters
-     - 143
-     - 279
-     - 221
-     - 74
+     - 144
+     - 155
+     - 226
+     - 75
    * - Adapter bus
-     - 108
-     - 692
-     - 414
-     - 104
+     - 80
+     - 347
+     - 419
+     - 140
    * - Tile A·x and credits
-     - 274
-     - 593
-     - 426
-     - 107
+     - 270
+     - 547
+     - 423
+     - 106
+   * - Job settings to the tiles
+     - 11
+     - 72
+     - 391
+     - 56
    * - ``scan_en`` tree
      - 1
-     - 205
+     - 239
      - 437
-     - 40
+     - 44
    * - ``test_mode`` tree
      - 1
-     - 19
-     - 437
-     - 73
-   * - Reset trees
-     - 5
-     - 35
-     - 362
+     - 11
+     - 419
+     - 60
+   * - Core reset tree
+     - 2
+     - 31
+     - 413
      - 52
-   * - Other (job settings, scan chains and the rest)
-     - 1,074
-     - 1,665
-     - 420
-     - 84
+   * - Ring reset tree
+     - 1
+     - 1
+     - 16
+     - 8
+   * - Scan chains
+     - 20
+     - 30
+     - 410
+     - 137
+   * - Other
+     - 1,016
+     - 1,539
+     - 231
+     - 116
 
 Timing-driven global placement used to keep the buffers that it tries
 between its rounds: 28,561 ``BUFx2`` and ``BUFx3`` cells every 25 to 35 um,
@@ -1043,11 +1029,10 @@ before routing prices long nets as M4 and M5. In release 1.1 the repairs
 still left 18,443 repeaters about 30 to 46 um apart, 13,242 of them
 crosstalk cures of the layout tool's, which the flow now turns off. The
 placement stage inserts about 5,000 buffers for slew and load, and setup
-repair on the clock tree and the routes adds about 4,000, mostly on the
-activation and weight arms between the repeater registers and the tiles.
-Keeping the long nets to M6 and M7, or to M4 to M7, left the detailed route
-with shorts on M6, which over the tiles is their own strap layer (run record
-of the area and power recovery).
+repair on the global routes adds about 1,300. Keeping the long nets to M6
+and M7, or to M4 to M7, left the detailed route with shorts on M6, which
+over the tiles is their own strap layer (run record of the area and power
+recovery).
 
 Hold buffers of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1073,101 +1058,54 @@ The report gives each cause with its largest groups and their launch and
 capture arrival, and the clock arrival of the registers behind each gate.
 A file beside it lists every buffer with its path and slack.
 
-On the layouts of release 1.3, which release 1.4 kept, the top held 8,310
-hold buffers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Hold buffers
-   * - Scan hops across gated branches
-     - 3,862
-   * - Into and from SRAM pins
-     - 2,567
-   * - Data across gates
-     - 972
-   * - Input ports (``fill_data``)
-     - 353
-   * - Into and from tile pins
-     - 287
-   * - Other causes
-     - 269
-   * - All
-     - 8,310
-
 The placement's stitch orders the chains by place alone, so many scan hops
-join registers behind different gates, whose branches lie up to 40 ps apart.
-The aim is at most 5,000 hold buffers in the top, so that the flat design
-with its spare cells stays at or below 237,000 placed cells. The first two
-attempts also moved clock pins and were dropped:
+join registers behind different gates, whose branches lie up to 40 ps apart,
+and each such hop takes hold buffers (3,862 of the top's 8,310 on release
+1.3). The flow therefore orders the chains by clock leaf after the tree
+(Scan) and moves no gate and no SRAM clock pin. Moving the SRAM clock pins
+as well took S3 and flat hold below zero, and moving the clock gates too put
+flat skew at SS over its limit of 100 ps (run record of release 1.5).
+Balancing each SRAM clock pin to its writers by the size of its leaf buffer
+left the SRAMs 10 to 80 ps after their writers, and by the net above it as
+well moved the top's registers after their balance and cost flat hold and S3
+(run record of the closure). The aim is at most 5,000 hold buffers in the
+top, so that the flat design with its spare cells stays at or below 237,000
+placed cells.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 45
-
-   * - Attempt
-     - Hold buffers
-     - Result
-   * - Chains by clock leaf, and one round of SRAM clock moves
-     - 3,455
-     - S3 at −1.6 ps and hold at FF at −6.4 ps
-   * - The same, and moves of the clock gates
-     - 4,233
-     - the flow's report clean, but flat skew at SS 121.1 ps against the
-       limit of 100 ps
-
-The third attempt, which the flow keeps, orders the chains by clock leaf
-after the tree (Scan) and moves no gate and no SRAM clock pin. On the
-release 1.5 layout (commit 1752f06) the top holds 4,894 hold buffers, 4,767
-of them on constrained paths:
+On the release 1.6 layout the top holds 2,812 hold buffers (``make
+hold-causes``), all of them on constrained paths:
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
      - Hold buffers
-   * - Into and from SRAM pins
-     - 3,283
+   * - Into SRAM pins
+     - 2,014
+   * - Input ports (419 on ``fill_data``)
+     - 428
    * - Data across gates
-     - 602
-   * - Input ports (mostly ``fill_data``)
-     - 397
+     - 203
    * - Scan hops across gated branches
-     - 231
+     - 155
+   * - Resets
+     - 8
+   * - Scan hops across leaves
+     - 2
+   * - Into tile pins
+     - 1
    * - Data behind one gate
-     - 184
-   * - Into and from tile pins
-     - 42
-   * - Other causes
-     - 28
-   * - All on constrained paths
-     - 4,767
+     - 1
+   * - All
+     - 2,812
 
-The scan hops across gated branches fell from 3,862 to 231. The SRAMs are
-clocked 12 to 42 ps after the registers that write them, so their inputs
-now hold two thirds of the buffers.
-
-On the closure layout of release 1.5 the top holds 2,874 hold buffers
-(``make hold-causes``): 2,236 into SRAM pins (868 of them on
-``u_act_ram1``'s write data, whose clock pin comes 26.1 ps after its
-writers at FF), 446 on input ports, 126 on scan hops across gated branches,
-33 into tile pins, 22 on data across gates and 11 others. The fall from
-4,894 comes from the rounds of hold repair on the global routes and the
-extracted wires, which now mend only the ends under their margin and no
-longer pad the ends that meet it (Hold buffers of the tile).
-
-The SRAM clock pins were balanced to their writers once more on the
-closure layout, after the trunk balance: each SRAM's leaf buffer took the
-size, and where that was not enough the net one level up, that brought
-its clock pin nearest its writers' mean arrival at SS. With the net above
-allowed, five of the ten buffers moved up and the hold buffers fell to
-2,226, but the added loads on the upper nets moved the top's registers
-after their balance: flat hold at FF fell to −0.6 ps (func) and −2.0 ps
-(shift, 56 outputs) and S3 to +9.2 ps. With sizes alone the SRAMs stayed
-10 to 80 ps after their writers and the count was 2,886. Both forms were
-dropped (run record of the closure); the top's count of 2,874 is within
-its aim of 5,000, and the flat design within 237,000 cells.
+The SRAMs are clocked after the registers that write them, so their inputs
+hold most of the buffers: 785 stand on the write data of ``u_act_ram1``,
+whose clock pin comes 20.9 ps after its writers at FF, and 362 on that of
+``u_wgt_ram1``, 32.9 ps after its writers. Of the data paths across gates,
+190 run from the second spare beat of the weight-scale holding register
+into its first, whose registers are clocked 16.2 ps later. The count is
+within the aim of 5,000.
 
 Hold buffers of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1354,10 +1292,10 @@ more than 16 clusters in the tile or 40 in the top would be added.
 
 The clusters are placed over the global placement, and detailed placement
 then moves the other cells out of their way. The tile's spare stage places
-8 × 14 + 2 = 114 cells when the grid reaches every sample. The tree
-builder groups the sinks of a net within 25 um, and the spare flops stand
-about 30 um apart, so each normally takes a leaf buffer of its own, which
-the census counts with the clock tree.
+8 × 14 + 1 = 113 cells, the spare gate among them, when the grid reaches
+every sample. The tree builder groups the sinks of a net within 25 um, and
+the spare flops stand about 30 um apart, so each normally takes a leaf
+buffer of its own, which the census counts with the clock tree.
 
 Chains, clock tree and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1452,7 +1390,7 @@ out. Toggles are counted over two windows of that run:
    * - Full load
      - first to last result beat of the workload (batch mode, three sets of
        129 row groups, adapter on)
-     - 109,920.1 ns
+     - 109,914.0 ns
    * - Idle
      - the last 200 ``core_clk`` cycles, after the job has ended and STATUS
        reads idle, with the clock running
@@ -1463,7 +1401,7 @@ both levels, and the standard cells of both levels and the ten SRAMs all
 connect to them, so the whole current is drawn from VDD and returns through
 VSS. The SRAMs are counted at the 3 mW a macro that the requirements assume
 and on which the power grid is sized. Their Liberty models are typical only
-and give every size of macro the same clock energy and leakage, 2.58 mW a
+and give every size of macro the same clock energy and leakage, 2.59 mW a
 macro at full load, so the higher, assumed figure is used. Both are
 estimates.
 
@@ -1475,52 +1413,44 @@ estimates.
      - Full load
      - Idle
    * - Standard cells
-     - 89.19 mW
-     - 3.12 mW
-   * - Eight tiles together (8.17 mW each at full load)
-     - 65.33 mW
+     - 89.73 mW
+     - 3.13 mW
+   * - Eight tiles together (8.25 mW each at full load)
+     - 65.99 mW
      - 0.09 mW
    * - Top's own cells
-     - 23.86 mW
-     - 3.03 mW
+     - 23.74 mW
+     - 3.04 mW
    * - Clock tree (buffers, inverters and clock gates)
-     - 13.49 mW
-     - 1.34 mW
+     - 13.45 mW
+     - 1.35 mW
    * - Registers
-     - 32.71 mW
+     - 32.83 mW
      - 1.22 mW
    * - Combinational logic
-     - 42.99 mW
-     - 0.56 mW
+     - 43.45 mW
+     - 0.55 mW
    * - SRAMs at 3 mW each (estimate)
      - 30.00 mW
      - 30.00 mW
    * - Total
-     - 119.19 mW
-     - 33.12 mW
+     - 119.73 mW
+     - 33.13 mW
    * - VDD current
-     - 170.3 mA
+     - 171.0 mA
      - 47.3 mA
 
 Idle standard-cell power is 3.5% of full-load power, against the limit of
 15%. In the idle window the root gates ``u_tile_cg0`` to ``u_tile_cg7``
 hold every tile's clock, so each tile draws only its leakage, and the top's
-28 gates hold 6,193 of its 7,303 registers. What remains is the top's trunk
-and free leaves, the 1,110 ungated registers (1.20 mW at their clock pins)
+30 gates hold 6,705 of its 7,817 registers. What remains is the top's trunk
+and free leaves, the 1,112 ungated registers (1.20 mW at their clock pins)
 and leakage. At full load the unit draws about a third of the 375 mW for
 which the power grid is sized.
 
-Release 1.1 drew 99.18 mW in its standard cells at full load and 12.71 mW
-idle (12.8%), release 1.2 94.40 and 12.31 mW (13.0%). Release 1.3 takes
-5.21 mW off the full load and 9.19 mW off the idle figure, all in the top:
-its registers draw 5.12 instead of 9.60 mW at full load and its clock tree
-2.74 instead of 4.22 mW, most of it in the u store, the holding registers
-and the fill buffer (register groups in the run record of release 1.3).
-The top's combinational logic rose by about 1 mW with the hold buffers
-between gated groups.
-
-The figures are from ``make power-reports`` in ``make signoff`` on a clean
-checkout of commit 45145c4, on that run's final layouts of both levels. It
+The figures are from ``make power-reports`` in the release 1.6 build
+(``make signoff`` on a clean checkout), on its final layouts of both
+levels. It
 writes a report for each window (``full_load.txt`` and ``idle.txt``) and a
 summary (``summary.txt``) to ``build/power``. Each report splits the power
 by level, with every tile on its own, by group, into internal, switching and
