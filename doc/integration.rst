@@ -16,7 +16,7 @@ Hand-off views
 into ``build/handoff/lra_tile`` and ``build/handoff/lra_unit``, and the
 session logs and constraint comparisons into ``build/handoff/logs``. Each
 file name begins with its level (``LEVEL`` below). On the layouts of the
-release 1.6 build (``make signoff`` on a clean checkout) all twelve
+release 1.6 build (the steps of ``make signoff`` on a clean checkout) all twelve
 stand-alone constraint files passed the comparison of ``make handoff``,
 with a largest difference of 0.001 ps over 1,346 slacks for each file of
 the tile and 964 for each file of the top.
@@ -357,7 +357,7 @@ are clocked at about the time of the unit's registers.
 Counted flat from the ``core_clk`` port to every register of the top and the
 tiles, the insertion delay must stay within 595 ps and the skew within
 100 ps across the tile boundaries. ``make check-clock-flat`` in the release
-1.6 build (``make signoff`` on a clean checkout), with the netlists and SPEF
+1.6 build (the steps of ``make signoff`` on a clean checkout), with the netlists and SPEF
 of both levels, measured:
 
 .. list-table::
@@ -602,7 +602,7 @@ The placed top has nine chains. Core chain *k* enters tile *k* from
 through a strip of the top's flip-flops to ``scan_out[k]`` on the south
 edge. The chains of the signed-off tile hold 1,806, 1,806, 1,806 and 1,804
 flip-flops, 7,222 in all. The lengths below are those of the top's layout
-in the release 1.6 build (``make signoff`` on a clean checkout), as its
+in the release 1.6 build (the steps of ``make signoff`` on a clean checkout), as its
 placement stitched the chains, and ``make check-scan-unit
 CHECK_STAGE=final`` shifted all nine chains of the final netlists with no
 bit wrong.

@@ -1449,7 +1449,7 @@ and leakage. At full load the unit draws about a third of the 375 mW for
 which the power grid is sized.
 
 The figures are from ``make power-reports`` in the release 1.6 build
-(``make signoff`` on a clean checkout), on its final layouts of both
+(the steps of ``make signoff`` on a clean checkout), on its final layouts of both
 levels. It
 writes a report for each window (``full_load.txt`` and ``idle.txt``) and a
 summary (``summary.txt``) to ``build/power``. Each report splits the power

@@ -106,3 +106,12 @@ date_time,level,stage,wns_ns,tns_ns,hold_worst_ns,overflow,drc,core_area_um2,uti
 2026-12-26 22:29,lra_unit,signoff,0.0917,0.000,0.0088,0,0,135112.0,55.8,make signoff --record on a clean clone of b8a6982: lra_unit SIGNOFF PASS (30 passed); removal +16.3 ps FF and +21.0 ps TT; flat hold +3.2/+3.5 ps; S3 +11.2 ps; flat skew 78.7 ps; 232275 flat placed cells
 2026-12-26 21:21,lra_tile,release,0.0702,0.000,0.0118,0,0,6739.0,65.3,signoff run --release on the clean build of b8a6982: lra_tile SIGNOFF PASS (29 passed; record 14 of 14)
 2026-12-27 00:03,lra_unit,release,0.0917,0.000,0.0088,0,0,135112.0,55.8,signoff run --release on the clean build of b8a6982: lra_unit SIGNOFF PASS (31 passed; record 20 of 20)
+2026-12-27 06:30,lra_unit,final,0.0068,0.000,0.0102,0,0,135800.5,55.5,release 1.6 layout a (9107ab6) on the development build: flow final report; 4381 hold buffers; flat hold +1.1/+1.2 ps; S3 +14.6 ps; flat skew 86.1 ps
+2026-12-27 08:32,lra_unit,signoff,0.0956,0.000,0.0031,0,0,135800.5,55.5,make signoff --record on a clean clone of 9107ab6: lra_unit SIGNOFF FAIL (29 passed; goals: die_area_um2 137640 over 137360); lra_tile SIGNOFF PASS (28 passed)
+2026-12-27 08:45,lra_unit,final,0.0068,0.000,0.0114,0,0,135112.0,55.8,release 1.6 layout b (2a781f3, core of RTL freeze) on the development build: flow final report; 2944 hold buffers; flat hold +1.8/+2.2 ps; S3 +9.9 ps; flat skew 72.4 ps
+2026-12-27 10:03,lra_unit,signoff,0.0876,0.000,0.0086,0,0,135112.0,55.8,make signoff --record on a clean clone of 2a781f3: lra_unit SIGNOFF FAIL (29 passed; electrical: slew 335.8 ps at load_slew167032/A over 320); lra_tile SIGNOFF PASS (28 passed) and --release PASS (29 passed)
+2026-12-27 10:16,lra_unit,final,0.0068,0.000,0.0114,0,0,135112.0,55.8,release 1.6 layout c (2fcff04, slew mend: 1 buffer) on the development build: flow final report; final electrical report empty; flat hold +1.7/+2.7 ps; S3 +9.9 ps; flat skew 73.4 ps
+2026-12-27 10:26,lra_tile,signoff,0.0702,0.000,0.0118,0,0,6739.0,65.3,release build of a7a2b2a: lra_tile SIGNOFF PASS (28 passed); layout byte-identical to release 1.5's
+2026-12-27 10:51,lra_tile,release,0.0702,0.000,0.0118,0,0,6739.0,65.3,signoff run --release on the release build of a7a2b2a: lra_tile SIGNOFF PASS (29 passed; record 14 of 14)
+2026-12-27 11:25,lra_unit,release,0.0875,0.000,0.0086,0,0,135112.0,55.8,signoff run --release on the release build of a7a2b2a (beside its --record run): lra_unit SIGNOFF PASS (31 passed; record 20 of 20)
+2026-12-27 11:27,lra_unit,signoff,0.0875,0.000,0.0086,0,0,135112.0,55.8,release build of a7a2b2a: lra_unit SIGNOFF PASS (30 passed); products_per_lane_cycle 8; 2944 hold buffers; 230272 flat placed cells; S3 +9.9 ps (plan 10)

@@ -27,20 +27,20 @@ lra_unit,bench_lanes,32
 lra_unit,bench_products_per_cycle,256
 lra_unit,bench_workload_end_ns,129315
 lra_unit,bench_workload_start_ns,19400.5
-lra_unit,cell_area_um2,6214.29
+lra_unit,cell_area_um2,6214.36
 lra_unit,core_area_um2,135112
 lra_unit,die_area_um2,136950
 lra_unit,excepted_endpoints,192
 lra_unit,exceptions,13
-lra_unit,hold_slack_ns,0.008611
+lra_unit,hold_slack_ns,0.00861
 lra_unit,max_delays_ns,1.111
 lra_unit,period_ns,1.111
-lra_unit,power_mw,126.581
+lra_unit,power_mw,126.582
 lra_unit,products_per_lane_cycle,8
-lra_unit,setup_slack_ns,0.087645
+lra_unit,setup_slack_ns,0.087478
 lra_unit,synth_cells,28653
 lra_unit,timed_endpoints,42242
-lra_unit,wire_length_um,1.21978e+06
+lra_unit,wire_length_um,1.21975e+06
 lra_unit_satfinite,bench_lanes,32
 lra_unit_satfinite,bench_products_per_cycle,256.578
 lra_unit_satfinite,bench_workload_end_ns,129330
