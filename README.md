@@ -81,7 +81,7 @@ b8a6982 (its first layout, not signed off, from 1752f06), release 1.4 from
 **RTL freeze** was declared at commit bb78cd3, again at commit a048665,
 which ends the RTL work of release 1.3, and again at 859ee5e, the release
 1.5 source of record. Release 1.6 lifts it for its two mends (commit
-a5328e9), which are the whole of its RTL change.
+6a412b3), which are the whole of its RTL change.
 
 | Level | Die | Core | Utilization |
 | --- | --- | --- | --- |
